@@ -1,0 +1,78 @@
+Tadley-PFS design review
+========================
+
+The plan was reviewed against the requirements before design work, by readers
+who worked concrete cases through it. A second reading of the plan followed,
+again by cases, before the RTL was written. Each finding that held is listed
+with its failing case, its severity, the fix, and the test or run that covers
+it. Test names are runs of the top-level testbench (``+test=NAME``), the column
+test (``tests/column``) or flow runs recorded in ``runs/``.
+
+First review
+------------
+
+====  ==================================================  ========  ==================================================  ==============================
+#     failing case                                        severity  fix                                                 covered by
+====  ==================================================  ========  ==================================================  ==============================
+R1    lanes read as consecutive symbols across the        high      one contiguous sub-stream per copy, stated as a     model, vectors, column test
+      128-lane word: copy 1 at (5, 17) sees pilot                   requirement on resampler and equalizer
+      indices 48, 52, 56 against a reference of 47, 48,
+      49, so the column never locks
+R2    drop at a = 4: f goes 0 to 3, three lanes of the    high      64-bit spill quad in place of their bank; the       ``slips`` (every a from 0 to
+      slip word reach no row, and the output loses three            resampler's slip applies to the whole slip word     31, both directions)
+      samples and shows a second pilot
+R3    a slip 40 words into a 128-word dwell reads early   high      every copy restarts its dwell on the slip word,     ``workload`` (closed loop with
+      energy 4.8 times on-time, so the loop slips again             and the loop takes no update from a dwell that      slips), ``drift``
+                                                                    began before it
+R4    four equal partials sum to 4|c|^2, not 16|c|^2      medium    none to the function: the copies' carrier phases    column test (one phase per
+                                                                    differ, so the cascade adds energies by design      copy)
+R5    dwell of 1,024 with full-scale pilots: the low 32   medium    keep bits 38 to 7 of the 39-bit energy              ``long_dwell`` (4,095 words,
+      bits of I^2 store the peak as 0                                                                                   full scale)
+R6    steady drift slips one way every 1,560 cycles, so   high      reads wait for their rows (occupancy held at D),    ``drift`` (300 slips each way,
+      latency passes 10 + D within 160 slips                        one output gap per 32 repeats, one idle input       latency and occupancy)
+                                                                    cycle per 32 drops, occupancy error bit
+R7    a core reset of copy 1 alone leaves it out of       high      resync request ORed down the column, answered by    column test (single reset,
+      alignment while the others stay locked                        a sweep start from the head                         relock within 20,000 cycles)
+R8    after two writes the toggle is back at 0, so a      high      core reloads all configuration after its reset,     ``resets``
+      lone core reset leaves defaults in the core; a                toggle edges ignored during APB reset, reset ORed
+      lone APB reset makes a false edge                             into gate enables, ``apb_pready`` low in reset
+R9    dwell raised on each copy in turn splits the        medium    dwell, depth and slip latency act only at a sweep   ``dwell``
+      column's dwells until a new sweep                             start; software restarts after writing all copies
+R10   the block was given the whole 2% and the SRAM       high      2% is the block's own, fed at the assumed M8        sign-off ``ir``
+      power was counted twice                                       crossings; no macro power added
+R11   all 210 signal pins of a bank on one edge: the      medium    write masks tied high, M6 straps pitched around     global route overflow and
+      west column's read nets cross the bank block on               the crossing, 4 um halo on pin sides                congestion map in ``runs/``
+      M6
+R12   SRAM needs 50 ps hold; a bank clocked 80 ps after   medium    bank clocks early in the window, launching          hold at FF after the clock
+      its launching register needs thousands of hold                registers late                                      tree, hold buffer count in
+      buffers                                                                                                           ``runs/``
+R13   with 0 ps minimum delays two abutted copies keep    medium    cascade outputs hold 25 ps (minimum output delay    sign-off timing, ``func`` at FF
+      only the 8 ps hold uncertainty against skew                   -25 ps); at most 25 ps between clock ports
+R14   plan sized for 26,600 cells against an estimate     low       both stated; the outline follows the netlist at     cell count at first synthesis,
+      of 50,000                                                     RTL freeze                                          ``runs/``
+====  ==================================================  ========  ==================================================  ==============================
+
+Second review
+-------------
+
+====  ==================================================  ========  ==================================================  ==============================
+#     failing case                                        severity  fix                                                 covered by
+====  ==================================================  ========  ==================================================  ==============================
+S1    repeat at a = 15 (f 3 to 0): the spanning word      high      the old row's bank c is saved in the spill queue    ``slips`` (a = 7, 11 to 27
+      needs lanes 12 to 15 of two rows, both in bank 3              at write time; the read side takes banks c to 7     and 31), ``drift``
+                                                                    of the old row and 1 to c of the new one
+S2    positions act only at a sweep start, which a copy   high      position and length act as soon as the              column test (start-up and
+      cannot receive while it is not at its position;               configuration reaches the core, including the       single reset)
+      the same after a core reset of one copy                       reload after reset; resync only after that
+S3    a resampler that reads the slip as the whole-       medium    phase range and format stated; the wrap and the     ``workload`` (the model's
+      sample step compensating the wrap keeps the pilot             slip apply to one word; the resampler adds no       resampler samples by the
+      in place while the buffer moves a                             step of its own                                     phase alone)
+S4    copy 1 idles at cycle 1000 and copy 2 at 1003,      medium    every copy of a column sees the same valid          column test asserts equal
+      so their dwells end on different cycles and the               pattern, idle cycles included                       valids in every cycle
+      tags mismatch
+S5    N = 1, dwell 34, D = 120: a second wrapping slip    high      the spill register became a queue of four entries   ``drift`` (wrapping slips 64
+      overwrites the spill register before it is read               tagged with their row; the minimum dwell is 64      words apart at large D)
+S6    reset asserted 5 ps before a clock edge reaches     medium    each reset synchronizer feeds two plain             sign-off ``crossings``;
+      synchronous resets and gate enables inside their              flip-flops before any synchronous reset or gate     ``resets``
+      setup window, so a decision is half cleared                   enable, so assertion is synchronous too
+====  ==================================================  ========  ==================================================  ==============================
