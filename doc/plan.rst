@@ -81,11 +81,12 @@ and the reference model in ``model/`` computes the same bits.
 Correlator bank
 ---------------
 
-``HYPOTHESES`` (H) sets the number of accumulators. Legal values are 16 to 30
+``HYPOTHESES`` (H) sets the number of accumulators. Legal values are 16 to 29
 and 32. With H below 32 a sweep takes two passes: in pass 0 accumulator j takes
 lane j, in pass 1 it takes lane j + H, and accumulators whose pass-1 lane would
-exceed 31 take nothing (their readout is not valid). With H = 31 the early and
-late lanes of h0 = 0 would share one accumulator, which is why 31 is excluded.
+exceed 31 take nothing (their readout is not valid). With H = 30 or 31, two of
+the three tracked lanes of h0 = 0 or h0 = 31 would share one accumulator, which
+is why those values are excluded.
 
 * The input sample of lane l is I = data[16l+15:16l+8] and Q =
   data[16l+7:16l], 8-bit signed.
@@ -105,7 +106,10 @@ late lanes of h0 = 0 would share one accumulator, which is why 31 is excluded.
   words still fits).
 
 Each partial carries a tag: its lane and its offset. The tag offset is the k of
-the dwell in a sweep, and k0 + 1, k0 - 1 or k0 for the tracking pilots above.
+the dwell in a sweep. In tracking it is the k of the pair that the lane
+correlates: k0 - 1 for lane 31 when h0 = 0, k0 + 1 for lane 0 when h0 = 31, and
+k0 otherwise. Every readout of a tracking dwell is valid, not only the three
+tracked lanes.
 
 Readout timing is fixed, because the copies of a column add their partials in
 flight. Let t_e be the pin cycle of the last valid word of a dwell. Copy p
@@ -172,11 +176,15 @@ correction. The drop is the mirror case.
 
 * A repeat moves the pilot one lane later: (h0, k0) becomes one symbol later, as
   defined in the lane model. A drop makes it one symbol earlier.
-* If E_o is below THRESHOLD / 2 (THRESHOLD >> 1), the head issues an unlock
-  instead of the update, which leaves tracking and starts a new sweep.
-* The head takes an update only from a tracking dwell that began on or after the
-  slip word of its latest slip and after its latest lock. Other dwells are read
-  out and ignored, so a dwell never mixes two timings.
+* The head takes an update only from a tracking dwell whose first word is at or
+  after the word where its latest decision took effect: the first word at or
+  after A + 1 for a lock or a phase update, the slip word for a slip. A dwell
+  under way when the phase changes mixes two timings, so it is read out and
+  ignored. At short dwells the loop therefore updates on every other dwell.
+* If E_o of a dwell that updates the loop is below THRESHOLD >> 1, the head
+  issues an unlock instead of the update, which leaves tracking and starts a new
+  sweep.
+* A lock from a sweep clears integ and sets the phase to 0.
 * Every copy restarts its dwell on the slip word: the accumulators clear there,
   and the slip word is the first word of the new dwell. A dwell that was under
   way is dropped without a readout.
@@ -300,12 +308,13 @@ inputs and starts the sum from its own partial.
   valid, or equal valids with a different lane or offset.
 * The copy's resync request is set by its own core reset, once the configuration
   has been reloaded, by a tag mismatch, or by a write of CONTROL.RESTART. It is
-  cleared when a sweep start or unlock arrives, unless it is set again in that
-  same cycle. ``casc_sum_out_resync`` is the OR of the registered input and the
+  cleared when a sweep start or unlock enters the copy's arrival register,
+  unless it is set again in that same cycle. ``casc_sum_out_resync`` is the OR of the registered input and the
   own request.
 * The head starts a sweep when its own ``casc_sum_out_resync`` register is high,
-  except for 4N + 8 cycles after it issued a sweep start, while cleared requests
-  drain from the column.
+  except for 4N + 8 cycles after it issued a sweep start or an unlock, while
+  cleared requests drain from the column. The head's own decisions and the peak
+  search ignore readouts of dwells that began before its latest sweep start.
 
 Up bus (north), ``casc_dec_*``: valid, kind (2 bits), pair (11 bits: k in 10:5,
 h in 4:0), phase (16 bits) and direction. Kinds are 0 sweep start, 1 lock (also
@@ -319,8 +328,14 @@ each phase update in tracking), 2 slip and 3 unlock.
   arrival register. The head is at N - 1, and a decision reaches copy p
   2(N - 1 - p) cycles after the head, so the whole column applies it in one
   cycle. ``rsm_*`` show the applied decision at the pins in the next cycle.
+* Fields: a sweep start and an unlock carry pair 0, phase 0 and direction 0. A
+  lock from a sweep carries the peak pair and phase 0. A phase update carries
+  the current pair and the new phase. A slip carries the new pair, the new phase
+  and the direction. The direction is 0 except in a slip.
 * Sweep start and unlock leave tracking, stop the output, copy the active
   settings and start a sweep with phase 0 (``rsm_phase_valid`` pulses).
+  ``smp_out_valid`` is low from A + 1, and words still in the buffer are
+  dropped.
 * The copies' sub-streams do not share a carrier phase, so the cascade adds
   energies and never complex sums.
 
