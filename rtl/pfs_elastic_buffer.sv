@@ -87,7 +87,7 @@ module pfs_elastic_buffer (
     end
   end
 
-  // Write rotator, lanes f to 31 of the previous word then lanes 0 to f - 1 of this one
+  // Write rotator
   pfs_lane_rotator #(
     .GROUP_BITS (16),
     .GROUPS     (32),
