@@ -339,6 +339,15 @@ module tadley_pfs_tb;
     endcase
   endfunction
 
+  // Idle cycles carry junk rather than zeros, because a zero sample adds nothing to an
+  // accumulator and would hide a correlator that runs on invalid cycles.
+  function automatic logic [15:0] idle_fill(int lane);
+    logic [31:0] hash;
+    hash = (32'(cycle) * 32 + 32'(lane)) * 32'h85EB_CA6B;
+    hash = hash ^ (hash >> 15);
+    return hash[15:0] | 16'h0101;
+  endfunction
+
   // RESAMPLER MODEL
 
   bit     stream_on = 1'b0;
@@ -350,7 +359,7 @@ module tadley_pfs_tb;
   bit     slip_armed = 1'b0;
   longint slip_cycle = 0;
   bit     slip_dir = 1'b0;
-  int     idle_countdown = -1;    // words until the idle cycle owed for an extra word
+  longint idle_after [$];        // word counts after which an idle cycle is owed
 
   // CORRELATOR AND DECISION MODEL
 
@@ -431,6 +440,7 @@ module tadley_pfs_tb;
   longint         head_resync_rise = -1;
   logic [35:0]    head_best = '0;
   logic [10:0]    head_best_pair = '0;
+  longint         head_jump_instant = -1;   // stream restarts here at the next word 0
 
   function automatic void acc_tag(int j, output bit valid, output int lane, output int tag);
     int high;
@@ -624,6 +634,14 @@ module tadley_pfs_tb;
     slip_kind_now = -1;
   endtask
 
+  task automatic start_applied();
+    foreach (pending[i])
+      if (!pending[i].started && cycle >= pending[i].apply + 1) begin
+        apply_now(pending[i]);
+        pending[i].started = 1'b1;
+      end
+  endtask
+
   task automatic model_cycle(bit valid, longint instant0, logic [511:0] data);
     int re;
     int im;
@@ -631,12 +649,7 @@ module tadley_pfs_tb;
     int lane;
     int tag;
 
-    // decisions whose apply cycle has passed
-    foreach (pending[i])
-      if (!pending[i].started && cycle >= pending[i].apply + 1) begin
-        apply_now(pending[i]);
-        pending[i].started = 1'b1;
-      end
+    start_applied();
     if (!valid)
       return;
 
@@ -867,7 +880,8 @@ module tadley_pfs_tb;
                        expected_resync | resync_expect[0]));
     end
 
-    // aligned output
+    // aligned output, stopped from A + 1 by a sweep start or unlock
+    start_applied();
     if (check_out && smp_out_valid) begin
       if (!out_allowed)
         fail("smp_out_valid outside tracking");
@@ -923,14 +937,18 @@ module tadley_pfs_tb;
     instant0 = 0;
     data = '0;
     if (stream_on && stream_budget != 0) begin
-      if (idle_countdown == 0)
-        idle_countdown = -1;
+      if (idle_after.size() > 0 && words_sent >= idle_after[0])
+        void'(idle_after.pop_front());
       else if (gap_percent == 0 || $urandom_range(0, 99) >= gap_percent)
         valid = 1'b1;
     end
     if (valid) begin
       if (head_sweep_pending) begin
         head_sweep_pending = 1'b0;
+        if (head_jump_instant >= 0) begin
+          next_instant = head_jump_instant;
+          head_jump_instant = -1;
+        end
         head_word0_instant = next_instant;
         head_best = '0;
       end
@@ -940,7 +958,7 @@ module tadley_pfs_tb;
           // The idle cycle owed for an extra word must reach the read side after that word,
           // so it is placed more than D words past the slip word.
           if (next_instant % 32 == 0)
-            idle_countdown = active_depth + 10;
+            idle_after.push_back(words_sent + active_depth + 10);
           next_instant++;
         end else
           next_instant--;
@@ -952,9 +970,9 @@ module tadley_pfs_tb;
       words_sent++;
       if (stream_budget > 0)
         stream_budget--;
-      if (idle_countdown > 0)
-        idle_countdown--;
-    end
+    end else
+      for (int l = 0; l < 32; l++)
+        data[16 * l +: 16] = idle_fill(l);
     smp_in_valid = valid;
     smp_in_data = data;
 
@@ -1112,7 +1130,7 @@ module tadley_pfs_tb;
     wait_apply();
   endtask
 
-  task automatic slip(bit repeat_slip);
+  function automatic dec_bus_t slip_decision(bit repeat_slip);
     dec_bus_t decision;
     int       h;
     int       k;
@@ -1130,9 +1148,38 @@ module tadley_pfs_tb;
     decision.pair = {6'(k), 5'(h)};
     decision.phase = 16'($urandom);
     decision.dir = repeat_slip;
-    send(decision);
+    return decision;
+  endfunction
+
+  task automatic slip(bit repeat_slip);
+    send(slip_decision(repeat_slip));
     while (pending.size() > 0)
       step();
+  endtask
+
+  // The decision is sent so that, on continuous input, the slip word is the given word count.
+  // An idle input cycle inside the slip latency moves the slip word one word later.
+  task automatic slip_on_word(bit repeat_slip, longint word, bit update_between = 1'b0);
+    dec_bus_t decision;
+    longint   previous;
+    previous = last_slip_word;
+    while (words_sent < word - 3 - 2 * position - active_latency)
+      step();
+    decision = slip_decision(repeat_slip);
+    send(decision);
+
+    // phase update applied while the slip waits for its word
+    if (update_between) begin
+      decision.kind = 2'(KIND_LOCK);
+      decision.phase = 16'($urandom);
+      decision.dir = 1'b0;
+      send(decision);
+    end
+
+    while (pending.size() > 0)
+      step();
+    if (slips_applied > 1 && last_slip_word - previous < 64)
+      fail($sformatf("bench: slip words %0d apart, below one dwell", last_slip_word - previous));
   endtask
 
   task automatic wait_resync(int limit);
@@ -1225,6 +1272,10 @@ module tadley_pfs_tb;
   // OWN RUNS
 
   task automatic run_slips();
+    string    plan;
+    dec_bus_t decision;
+    longint   word;
+    int       tracked;
     sample_kind = SAMPLES_COUNT;
     next_instant = 2048 * 64 + 27;
     bring_up(64, 12, 5);
@@ -1251,6 +1302,70 @@ module tadley_pfs_tb;
     expect_register(ADDR_PHASE, {16'b0, phase_now});
     expect_register(ADDR_COUNTS, {16'd1, 16'd64});
     expect_register(ADDR_ACTIVE, {2'b0, 6'd5, 1'b0, 7'd12, 4'b0, 12'd64});
+
+    // a restart request is kept through a slip and a phase update
+    stream_free();
+    wait_words(40);
+    resync_expect = -1;
+    apb_write(ADDR_CONTROL, 32'h1);
+    wait_resync(600);
+    resync_expect = 1;
+    slip_on_word(1'b1, last_slip_word + 64, 1'b1);
+    wait_words(40);
+    wait_snapshot();
+    expect_register(ADDR_STATUS, 32'h9, 32'h0000_030F);
+    expect_register(ADDR_PAIR, {18'b0, 6'(pair_k), 3'b0, 5'(pair_h)});
+    expect_register(ADDR_PHASE, {16'b0, phase_now});
+
+    // unlock on a running stream, which drops the words in the buffer
+    apb_write(ADDR_DEPTH, 120);
+    expect_register(ADDR_ACTIVE, {2'b0, 6'd5, 1'b0, 7'd12, 4'b0, 12'd64});
+    tracked = row_cycle.size();
+    resync_expect = -1;
+    decision = '0;
+    decision.kind = 2'(KIND_UNLOCK);
+    send(decision);
+    resync_check_from = last_apply + 4;
+    wait_apply();
+    if (words_compared < tracked - 12 - 16)
+      fail($sformatf("only %0d output words for %0d tracked words", words_compared, tracked));
+    wait_words(64 + 20);
+    stream_pause();
+    wait_readouts();
+    wait_snapshot();
+    expect_status(1'b0);
+    expect_register(ADDR_ACTIVE, {2'b0, 6'd5, 1'b0, 7'd120, 4'b0, 12'd64});
+    expect_register(ADDR_COUNTS, {16'd2, 16'd65});
+
+    // The stream moves on while paused, so that tracking at D = 120 starts at a = 4.
+    next_instant = 2048 * 64 * 4 + 28;
+    sweep_start();
+    stream_words(64);
+    wait_readouts();
+    lock_on_stream();
+    stream_free();
+    wait_words(140);
+    if (pair_h != 4)
+      fail($sformatf("bench: tracking starts at a = %0d, not 4", pair_h));
+
+    // Drops (D) and repeats (R) one dwell apart, most of them wrapping, so two spill entries
+    // wait at D = 120. Every third gap is 96 words, which gives the two row tags different bit 5.
+    plan = "DRDDDDDRDDDDDRDRRRRRDRR";
+    for (int i = 0; i < plan.len(); i++) begin
+      word = (i == 0 ? words_sent + 20 : last_slip_word) + (i % 3 == 2 ? 96 : 64);
+      slip_on_word(plan[i] == "R", word, i == 4 || i == 13);
+    end
+    wait_words(150);
+    drain_stream();
+    if (pair_h != 1 || drops_at_zero != 4 || repeats_at_end != 4 || extra_words_seen != 4)
+      fail($sformatf("bench: a = %0d after the plan, %0d drops at 0, %0d repeats at 31, %0d extra words",
+                     pair_h, drops_at_zero, repeats_at_end, extra_words_seen));
+    wait_snapshot();
+    expect_status(1'b1);
+    expect_register(ADDR_PAIR, {18'b0, 6'(pair_k), 3'b0, 5'(pair_h)});
+    expect_register(ADDR_COUNTS, {16'd3, 16'(65 + plan.len())});
+    if (sweeps_applied != 3 || slips_applied != 65 + plan.len())
+      fail($sformatf("bench: %0d sweeps and %0d slips applied", sweeps_applied, slips_applied));
     report_run();
   endtask
 
@@ -1485,7 +1600,7 @@ module tadley_pfs_tb;
     engine_on = 1'b1;
     head_watch = 1'b1;
     quiet_from = 8;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 21000;
     repeat (3) @(negedge pclk);
     presetn = 1'b1;
     repeat (2) @(negedge pclk);
@@ -1530,6 +1645,10 @@ module tadley_pfs_tb;
     while (decision.kind != KIND_SWEEP);
     if (decision.when != head_resync_rise + 2)
       fail($sformatf("sweep start at %0d, resync rose at %0d", decision.when, head_resync_rise));
+
+    // The third sweep starts on a stream moved so that lane 8 of word 0 carries pilot 55,
+    // which puts the peak on k 9, h 8 and sets every pair bit that the first lock left clear.
+    head_jump_instant = 2048 * 300 + 32 * 55 - 8;
     wait_head_decision(64 * 64 + 400, decision);
     if (decision.kind != KIND_SWEEP)
       fail($sformatf("decision kind %0d after a sweep whose peak is below the threshold",
@@ -1542,7 +1661,32 @@ module tadley_pfs_tb;
     wait_snapshot();
     expect_register(ADDR_STATUS, 32'h6, 32'h0000_030F);
     expect_register(ADDR_COUNTS, {16'd3, 16'd0}, 32'hFFFF_0000);
-    $display("head: lock on %h, then a new sweep with the threshold one above the peak", pair);
+
+    // third sweep locks again at the old threshold
+    word0 = head_word0_instant;
+    pilot = word0 + (32 - word0 % 32) % 32;
+    pair = {6'((64 - mod64(pilot / 32)) % 64), 5'(pilot - word0)};
+    if (pair != {6'd9, 5'd8})
+      fail($sformatf("bench: third sweep word 0 at instant %0d gives pair %h", word0, pair));
+    apb_write(ADDR_THRESHOLD, PILOT_ENERGY);
+    wait_head_decision(64 * 64 + 400, decision);
+    if (decision.kind != KIND_LOCK || decision.pair != pair)
+      fail($sformatf("decision after the third sweep: kind %0d pair %h, expected a lock on %h",
+                     decision.kind, decision.pair, pair));
+    if (hypotheses == 32 && decision.when != head_last_readout + 9)
+      fail($sformatf("lock on casc_dec_out at %0d, last readout at %0d", decision.when,
+                     head_last_readout));
+    if (head_best != PILOT_ENERGY || head_best_pair != pair)
+      fail($sformatf("third sweep peak %h at %h, expected %h at %h", head_best, head_best_pair,
+                     PILOT_ENERGY, pair));
+    wait_snapshot();
+    expect_register(ADDR_PEAK, PILOT_ENERGY >> 4);
+    expect_register(ADDR_PAIR, {18'b0, pair[10:5], 3'b0, pair[4:0]});
+    expect_register(ADDR_STATUS, 32'h7, 32'h0000_030F);
+    expect_register(ADDR_COUNTS, {16'd3, 16'd0});
+    if (!smp_out_locked)
+      fail("smp_out_locked low after the third lock");
+    $display("head: a lock, a sweep below the threshold, then a lock on %h", pair);
   endtask
 
   task automatic register_map();
