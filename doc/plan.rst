@@ -458,8 +458,16 @@ the frozen netlist at 48% starting utilization (cells plus macros over the core)
 The eight banks take 8 x 8.36 x 33.6 = 2,247 um2.
 
 The first estimate counted about 6,600 flip-flops and 20,000 logic cells at
-H = 32. The measured count of the first synthesis, the choice of H and the
-outline derived from them are recorded in ``runs/``.
+H = 32, and the requirements estimate 50,000 cells. The first synthesis of the
+full RTL gave 43,809 logic cells (buffers and ties aside) with 8,279
+flip-flops. The count grows with H, so 32 is the legal value nearest to 50,000,
+and we keep it. The planned size is therefore corrected to about 44,000 cells at
+synthesis, rather than padded to 50,000 (``runs/r01_first_synthesis.rst``).
+
+With about 6,800 um2 of cells (scan flip-flops counted) and 2,247 um2 of banks,
+48% utilization gives a core of about 97 x 194 um for the trial netlist. The
+eight banks need 134.4 um of height and two columns of 8.36 um plus halos, so
+the bank block fits with rows of more than 14 um on every side.
 
 Timing margins at SS: the SRAM has a typical view only, derated by 10%, so its
 218 ps clock-to-output counts as 240 ps. A bank read clocked at about 285 ps

@@ -5,24 +5,10 @@ module pfs_correlator (
   input  logic        enable,
   input  logic        clear,
   input  logic [15:0] sample,
-  input  logic [1:0]  reference_select,      // 0 pilot i, 1 pilot i - 1, 2 pilot i + 1
-  input  logic [1:0]  pilot_previous,
-  input  logic [1:0]  pilot_current,
-  input  logic [1:0]  pilot_next,
+  input  logic [1:0]  code,                  // reference pilot code
   output logic [19:0] accumulator_i,
   output logic [19:0] accumulator_q
 );
-
-  // REFERENCE PILOT
-  logic [1:0] code;
-
-  always_comb begin
-    case (reference_select)
-      2'd1:    code = pilot_previous;
-      2'd2:    code = pilot_next;
-      default: code = pilot_current;
-    endcase
-  end
 
   // SIGN AND SWAP
   // Negation is an inverted operand plus a carry in, to keep the

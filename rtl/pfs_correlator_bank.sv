@@ -47,14 +47,11 @@ module pfs_correlator_bank #(
 
   // LANE AND PILOT SELECTION
   logic [H-1:0][15:0] sample_q;
-  logic [H-1:0][1:0]  reference_q;
+  (* keep *) logic [H-1:0][1:0] code_q;       // one register per correlator, never merged
   logic [H-1:0]       enable_q;
   logic               clear_q;
   logic               end_q;
   logic               end_shadow;
-  logic [1:0]         pilot_previous_q;
-  logic [1:0]         pilot_current_q;
-  logic [1:0]         pilot_next_q;
 
   for (genvar j = 0; j < H; j++) begin : g_select
     localparam int LOW_LANE  = j;
@@ -92,8 +89,14 @@ module pfs_correlator_bank #(
       end
     end
 
+    // The pilot code is selected and registered beside each correlator, so the
+    // broadcast pilot bus has a whole cycle to reach all of them.
     always_ff @(posedge clk) begin
-      reference_q[j] <= reference;
+      case (reference)
+        2'd1:    code_q[j] <= pilot_previous;
+        2'd2:    code_q[j] <= pilot_next;
+        default: code_q[j] <= pilot_current;
+      endcase
     end
 
     always_ff @(posedge clk) begin
@@ -117,12 +120,6 @@ module pfs_correlator_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    pilot_previous_q <= pilot_previous;
-    pilot_current_q  <= pilot_current;
-    pilot_next_q     <= pilot_next;
-  end
-
   // ACCUMULATORS
   logic [H-1:0][19:0] accumulator_i;
   logic [H-1:0][19:0] accumulator_q;
@@ -134,10 +131,7 @@ module pfs_correlator_bank #(
       .enable           (enable_q[j]),
       .clear            (clear_q),
       .sample           (sample_q[j]),
-      .reference_select (reference_q[j]),
-      .pilot_previous   (pilot_previous_q),
-      .pilot_current    (pilot_current_q),
-      .pilot_next       (pilot_next_q),
+      .code             (code_q[j]),
       .accumulator_i    (accumulator_i[j]),
       .accumulator_q    (accumulator_q[j])
     );

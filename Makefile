@@ -1,0 +1,223 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+PYTHON ?= python3
+SHELL := /bin/bash
+
+include flow/config.mk
+
+BUILD ?= build/flow
+ORFS_WORK := $(abspath $(BUILD))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NICKNAME)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN_NICKNAME)/base
+
+# RTL SOURCES
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+endif
+
+export FLOW_HOME
+export FLOW_DIR := $(abspath flow)
+export BUILD_DIR := $(abspath $(BUILD))
+
+.PHONY: synth floorplan outline pins taps pdn scan place global-place detail-place timing check-floorplan clean FORCE
+
+synth: $(BUILD)/1_synth.v
+outline: $(BUILD)/2_1_outline.odb
+pins: $(BUILD)/2_2_pins.odb
+taps: $(BUILD)/2_3_taps.odb
+pdn: $(BUILD)/2_4_pdn.odb
+scan: $(BUILD)/2_5_scan.odb
+floorplan: scan
+global-place: $(BUILD)/3_1_global_place.odb
+detail-place: $(BUILD)/3_2_detail_place.odb
+place: detail-place
+timing: $(BUILD)/reports/timing.rpt
+
+# BUILD FOLDER
+# build/ is a link into /var/cache on the team machines. A fresh clone gets a plain folder.
+$(BUILD)/stamps:
+	@if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink -m build)"; fi
+	mkdir -p $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on new content and not on new dates.
+define stamp
+$(BUILD)/stamps/$(1).sha256: $(2) FORCE | $(BUILD)/stamps
+	@{ sha256sum $(2); echo '$(strip $(3))'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $(1) changed"; fi
+endef
+
+STAGE_COMMON := flow/load.tcl
+
+$(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl,\
+  $(RTL_FILES) $(HYPOTHESES) $(ASAP7_USE_VT) $(ABC_CLOCK_PERIOD_IN_PS) $(CLOCK_GATE_MIN_FLOPS) $(SYNTH_DONT_USE)))
+$(eval $(call stamp,outline,$(BUILD)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON),\
+  $(START_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_WEST_ORIENT) $(MACRO_EAST_ORIENT) $(MACRO_PIN_HALO) $(MACRO_BACK_HALO) $(MACRO_BLOCK_X)))
+$(eval $(call stamp,pins,$(BUILD)/2_1_outline.odb flow/pins.tcl $(STAGE_COMMON),\
+  $(PIN_LAYERS_WEST_EAST) $(PIN_LAYER_NORTH_SOUTH)))
+$(eval $(call stamp,taps,$(BUILD)/2_2_pins.odb flow/taps.tcl $(STAGE_COMMON),$(TAP_DISTANCE)))
+$(eval $(call stamp,pdn,$(BUILD)/2_3_taps.odb flow/pdn.tcl $(STAGE_COMMON),$(TOP_SUPPLY_LAYER)))
+$(eval $(call stamp,scan,$(BUILD)/2_4_pdn.odb flow/scan.tcl $(STAGE_COMMON),$(NON_SCAN_FLOPS)))
+$(eval $(call stamp,global_place,$(BUILD)/2_5_scan.odb flow/global_place.tcl $(SDC_FILE) $(STAGE_COMMON),\
+  $(PLACE_DENSITY) $(ROUTING_LAYERS) $(NUM_CORES)))
+$(eval $(call stamp,detail_place,$(BUILD)/3_1_global_place.odb flow/detail_place.tcl $(SDC_FILE) $(STAGE_COMMON),\
+  $(NUM_CORES)))
+$(eval $(call stamp,timing,$(BUILD)/3_2_detail_place.odb flow/timing.tcl $(SDC_FILE) $(STAGE_COMMON),))
+
+# SYNTHESIS
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha256
+	$(MAKE) -C $(FLOW_HOME) -f Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	  VERILOG_FILES="$(abspath $(RTL_FILES))" HYPOTHESES=$(HYPOTHESES) NUM_CORES=$(NUM_CORES) do-yosys
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_REPORTS)/synth_stat.txt $(ORFS_REPORTS)/synth_cells.txt $(BUILD)/reports/
+
+# PHYSICAL STAGES
+define openroad_stage
+	STAGE_IN=$(abspath $(2)) STAGE_OUT=$(abspath $(3)) \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
+endef
+
+$(BUILD)/2_1_outline.odb: $(BUILD)/stamps/outline.sha256
+	$(call openroad_stage,floorplan,$(BUILD)/1_synth.v,$@)
+
+$(BUILD)/2_2_pins.odb: $(BUILD)/stamps/pins.sha256
+	$(call openroad_stage,pins,$(BUILD)/2_1_outline.odb,$@)
+
+$(BUILD)/2_3_taps.odb: $(BUILD)/stamps/taps.sha256
+	$(call openroad_stage,taps,$(BUILD)/2_2_pins.odb,$@)
+
+$(BUILD)/2_4_pdn.odb: $(BUILD)/stamps/pdn.sha256
+	$(call openroad_stage,pdn,$(BUILD)/2_3_taps.odb,$@)
+
+$(BUILD)/2_5_scan.odb: $(BUILD)/stamps/scan.sha256
+	$(call openroad_stage,scan,$(BUILD)/2_4_pdn.odb,$@)
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/stamps/global_place.sha256
+	$(call openroad_stage,global_place,$(BUILD)/2_5_scan.odb,$@)
+
+$(BUILD)/3_2_detail_place.odb: $(BUILD)/stamps/detail_place.sha256
+	$(call openroad_stage,detail_place,$(BUILD)/3_1_global_place.odb,$@)
+
+$(BUILD)/reports/timing.rpt: $(BUILD)/stamps/timing.sha256
+	$(call openroad_stage,timing,$(BUILD)/3_2_detail_place.odb,$@)
+
+# CHECKS
+FLOORPLAN_SETTINGS ?= flow/config.mk
+
+check-floorplan: $(BUILD)/3_2_detail_place.odb
+	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) -python scripts/check_floorplan.py \
+	  --odb $< --start $(BUILD)/2_5_scan.odb --config $(FLOORPLAN_SETTINGS) --report $(BUILD)/reports/check_floorplan.txt
+
+clean:
+	rm -rf $(BUILD)
+
+# PLACED DESIGN CHECKS
+.PHONY: check-placed early
+check-placed: $(BUILD)/3_2_detail_place.odb
+	STAGE_IN=$(abspath $<) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  -log $(BUILD)/logs/check_placed.log flow/check_placed.tcl
+
+early: $(BUILD)/3_2_detail_place.odb
+	$(SIGNOFF) run signoff/tadley_pfs.toml --early $< -j $(SIGNOFF_CORES) --out build/signoff/early
+
+# TESTS
+# The test command of the project, which CI runs: model self-tests, the RTL bench with
+# coverage and mutants, the column of four copies, and the flow through placement with
+# its checks.
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: test test-model test-function test-column test-flow
+test: test-model test-function test-column test-flow
+
+test-model:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+test-function:
+	$(SIGNOFF) run signoff/tadley_pfs.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out build/signoff/function
+
+test-column:
+	bash tests/column/run_column.sh
+
+test-flow:
+	$(MAKE) place timing
+	$(MAKE) check-placed check-floorplan early
+	$(MAKE) check-negative
+
+# Each own check must fail on a deliberately bad input: a bank column in the wrong
+# orientation for the floorplan check, a cell without supply pins for the placed check.
+.PHONY: check-negative
+check-negative: $(BUILD)/3_2_detail_place.odb
+	sed 's/^export MACRO_EAST_ORIENT .*/export MACRO_EAST_ORIENT   = R0/' flow/config.mk > $(BUILD)/bad_orient.mk
+	if $(MAKE) check-floorplan FLOORPLAN_SETTINGS=$(BUILD)/bad_orient.mk > $(BUILD)/logs/negative_floorplan.log 2>&1; then \
+	  echo "check-floorplan passed a wrong bank orientation"; exit 1; fi
+	grep "FAIL settings: MACRO_EAST_ORIENT" $(BUILD)/logs/negative_floorplan.log
+	STAGE_IN=$(abspath $<) STAGE_OUT=$(abspath $(BUILD))/bad_supply.odb $(OPENROAD) -no_init -exit flow/break_supply.tcl
+	if STAGE_IN=$(abspath $(BUILD))/bad_supply.odb $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  flow/check_placed.tcl > $(BUILD)/logs/negative_placed.log 2>&1; then \
+	  echo "check_placed.tcl passed a cell without supply pins"; exit 1; fi
+	grep "CHECK PLACED FAIL" $(BUILD)/logs/negative_placed.log
+
+# LAYOUT PICTURE
+.PHONY: picture
+picture: $(BUILD)/reports/placed.png
+$(BUILD)/reports/placed.png: $(BUILD)/3_2_detail_place.odb scripts/placement_picture.py
+	$(OPENROAD) -python -no_init -exit scripts/placement_picture.py $< $@
+
+# SCAN, CLOCK TREE AND ROUTING
+.PHONY: scan-stitch cts grt drt eco fill final gds check-clock-tree
+scan-stitch: $(BUILD)/3_3_scan.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+drt: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
+fill: $(BUILD)/5_4_fill.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+
+STAGE_CORNERS := flow/load_corners.tcl
+
+$(BUILD)/3_3_scan.odb: $(BUILD)/3_2_detail_place.odb flow/scan_stitch.tcl $(STAGE_COMMON)
+	$(call openroad_stage,scan_stitch,$<,$@)
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_3_scan.odb flow/cts.tcl $(SDC_FILE) $(STAGE_CORNERS)
+	$(call openroad_stage,cts,$<,$@)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/grt.tcl scripts/congestion_picture.py $(SDC_FILE) $(STAGE_CORNERS)
+	$(call openroad_stage,grt,$<,$@)
+	$(OPENROAD) -python -no_init -exit scripts/congestion_picture.py $(BUILD)/reports/grt_congestion.csv \
+	  $(BUILD)/reports/grt_congestion.png
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/drt.tcl $(STAGE_CORNERS)
+	$(call openroad_stage,drt,$<,$@)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl $(SDC_FILE) $(STAGE_CORNERS)
+	$(call openroad_stage,eco,$<,$@)
+
+$(BUILD)/5_4_fill.odb: $(BUILD)/5_3_eco.odb flow/fill.tcl $(STAGE_COMMON)
+	$(call openroad_stage,fill,$<,$@)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_4_fill.odb flow/final.tcl $(SDC_FILE) $(STAGE_CORNERS)
+	$(call openroad_stage,final,$<,$@)
+
+# The SRAM has no layout in the platform, so it is streamed as an empty cell.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	$(MAKE) -C $(FLOW_HOME) -f Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	  do-klayout_tech do-klayout
+	cp $(BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(ORFS_RESULTS)/6_final.def \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$(abspath $@) \
+	  -rd tech_file=$(ORFS_WORK)/objects/asap7/$(DESIGN_NICKNAME)/base/klayout.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
+
+CLOCK_TREE_DB ?= $(BUILD)/4_cts.odb
+check-clock-tree: $(CLOCK_TREE_DB)
+	STAGE_IN=$(abspath $<) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  -log $(BUILD)/logs/check_clock_tree.log scripts/check_clock_tree.tcl
