@@ -131,7 +131,15 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: test test-model test-function test-column test-flow
-test: test-model test-function test-column test-flow
+TEST_STEPS := test-model test-function test-column test-flow
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 test-model:
 	$(PYTHON) -m pytest -q model/test_model.py

@@ -70,8 +70,9 @@ S3    a resampler that reads the slip as the whole-       medium    phase range 
 S4    copy 1 idles at cycle 1000 and copy 2 at 1003,      medium    every copy of a column sees the same valid          column test asserts equal
       so their dwells end on different cycles and the               pattern, idle cycles included                       valids in every cycle
       tags mismatch
-S5    N = 1, dwell 34, D = 120: a second wrapping slip    high      the spill register became a queue of four entries   ``drift`` (wrapping slips 64
-      overwrites the spill register before it is read               tagged with their row; the minimum dwell is 64      words apart at large D)
+S5    N = 1, dwell 34, D = 120: a second wrapping slip    high      the spill register became a queue of four entries   ``slips`` (D = 120, wrapping
+      overwrites the spill register before it is read               tagged with their row; the minimum dwell is 64      slips 64 to 96 words apart,
+                                                                                                                        two entries waiting)
 S6    reset asserted 5 ps before a clock edge reaches     medium    each reset synchronizer feeds two plain             sign-off ``crossings``;
       synchronous resets and gate enables inside their              flip-flops before any synchronous reset or gate     ``resets``
       setup window, so a decision is half cleared                   enable, so assertion is synchronous too

@@ -267,9 +267,10 @@ including the two cases where a leaves the range 0 to 31:
 
 Spill queue. Every wrapping slip stores a 64-bit spill quad with the row number
 of R_(W-1) in a queue of four entries. The read side takes the entry when it
-reads that row's word. Slips are at least one dwell (64 words) apart, and at most
-124 rows are in flight, so at most three entries are ever waiting. An entry that
-would overflow the queue sets the occupancy error.
+reads that row's word. An entry waits about D words, at most 120, and slips are
+at least one dwell (64 words) apart, so at most two entries are ever waiting and
+the queue of four has room to spare. An entry that would overflow the queue sets
+the occupancy error.
 
 Occupancy. The read side issues the word of row r in the first cycle in which
 rows r to r + D - 1 have been written, where D is the active ``DEPTH`` (4 to 120,

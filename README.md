@@ -1,0 +1,101 @@
+# Tadley-PFS
+
+Tadley-PFS is a pilot-aided timing and frame synchronizer with a lane
+realignment buffer, hardened as one arrayable ASAP7 block, `tadley_pfs`, at
+1.0 GHz. Each copy takes 32 lanes of resampled samples, finds the pilot grid and
+the 2,048-symbol block timing with 32 complex correlators, steers the resampler
+with a 16-bit phase correction and whole-sample slips, and realigns its lanes
+through eight 128 x 64 SRAM banks so that every output word starts on a pilot.
+Four copies abut in a column and add their correlation energies over a cascade.
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
+in [doc/interface.rst](doc/interface.rst), chip integration is in
+[doc/integration.rst](doc/integration.rst), and the review findings with their
+tests are in [doc/design_review.rst](doc/design_review.rst).
+
+<img src="doc/images/placed.png" width="250" alt="placed tadley_pfs">
+
+The picture shows the placed block (97.1 x 194.4 um core), drawn by `make
+picture` from the detailed placement of run r05. Cells are coloured by unit:
+correlator bank blue, input stage light blue, elastic buffer orange, peak and
+loop unit magenta, cascade green, APB registers yellow, and unnamed logic gates
+grey. The eight banks stand in two columns in the middle.
+
+## Status
+
+The design is not signed off. It is synthesized and placed at full size on its
+designed floorplan, and its RTL passes the testbench, coverage and mutants
+checks of `signoff`. Clock tree, routing, GDS and the full sign-off run are
+still open.
+
+Figures below come from commit `e95da92`, whose `make test` passed in a clean clone in 20 minutes, and the runs named in the table
+(`runs/` holds one record per run).
+
+| target | required | measured | run |
+|---|---|---|---|
+| setup WNS at SS, placed, ideal clocks | at least -50 ps | +34.8 ps, TNS 0 | r05 |
+| hold WNS at SS, placed, ideal clocks | at least 0 | +29.3 ps | r05 |
+| throughput (`bench_words_per_cycle`) | 1.0 word per cycle | 1.000 | `signoff --only bench` |
+| lock from reset, clean pilots (`bench_lock_cycles`) | at most 20,000 cycles | 4,155 | `signoff --only bench` |
+| column of four locks, relocks after one reset | within 20,000 cycles | 4,473 and 4,453 | `tests/column` |
+| data latency | at most 10 + D cycles | D + 6 (D + 7 behind an extra word) | bench assertion |
+| cascade latency per copy | exactly 2 cycles each way | 2 | bench assertion |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` |
+| RTL line and branch coverage | 90% | 98.4%, 97.0% | `signoff --only coverage` |
+| utilization at start | 48% | 47.94% | r05, `make check-floorplan` |
+| SLVT share | at most 35% of cells | 15.1% | r05 |
+| cells at synthesis | about 50,000 planned | 43,085 logic cells (46,548 placed) at `HYPOTHESES` = 32 | r01, r05 |
+| core clock insertion and skew | 280 to 350 ps, 80 ps | not built yet | open |
+| setup and hold in every mode at SS and FF, extracted | at least 0 | not routed yet | open |
+| static IR drop | 2% per rail | not run | open |
+| Liberty views against extracted timing | within 5 ps | not built yet | open |
+| abutment of two copies | every cascade pin joined, no DRC | not built yet | open |
+
+The count at `HYPOTHESES` = 32, the largest legal value, is about 12% short of
+the 50,000-cell estimate, so the planned size in the plan was corrected to about
+44,000 cells rather than padded.
+
+## Closed and open
+
+Closed:
+
+- the specification, interface, integration notes and review table (R1 to R14
+  and S1 to S6, each with its test or run);
+- the bit-exact reference model of one copy and of a column, with its vector
+  generator and self-tests;
+- the full RTL, its testbench (11 runs, all passing), the column test of four
+  copies, coverage and mutants;
+- constraints for `func` and `shift`, synthesis, and placement on the designed
+  floorplan with WNS at SS inside the -50 ps target.
+
+Open:
+
+- scan chain stitching (the scan flops are swapped in, the 16 chains are not
+  stitched yet), the clock tree, routing, ECO, fill and GDS;
+- the full `signoff` run in both modes at every corner, power and IR drop;
+- the project's own scripts for insertion delay and skew, Liberty views, the
+  abutment check, the scan shift simulation and the four-state reset check;
+- the hand-off views and `make signoff`;
+- RTL freeze.
+
+The block has one level, so flat timing across a hierarchy does not apply.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only `SIGNOFF PASS` counts as signed off. It also uses Verilator, Yosys with
+`read_slang`, OpenROAD with OpenROAD-flow-scripts and the ASAP7 platform, and
+Python 3 with NumPy and pytest.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make test` | the test command, run by CI: model self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the column test, the flow through detailed placement, the floorplan and placed checks, `signoff run --early` on the placed database, and both checks on deliberately bad inputs |
+| `make synth`, `make floorplan`, `make place`, `make timing` | the flow stages, each saving a database in `build/flow/` |
+| `make check-floorplan`, `make check-placed` | floorplan and scan targets, and macros, placement and supplies of the placed design |
+| `make picture` | the placement picture above |
+| `python3 model/gen_vectors.py --out tests/cases` | rebuilds the committed test vectors |
+| `bash tests/column/run_column.sh` | the column test alone |
+
+`build/` holds every result and is rebuilt from the committed files.
