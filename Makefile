@@ -130,8 +130,8 @@ early: $(BUILD)/3_2_detail_place.odb
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: test test-model test-function test-column test-flow
-TEST_STEPS := test-model test-function test-column test-flow
+.PHONY: test test-model test-function test-reset test-column test-flow
+TEST_STEPS := test-model test-function test-reset test-column test-flow
 
 test:
 	@passed=0; failed=0; \
@@ -151,10 +151,13 @@ test-function:
 test-column:
 	bash tests/column/run_column.sh
 
+test-reset:
+	$(MAKE) check-reset-x check-reset-x-negative
+
 test-flow:
 	$(MAKE) place timing
-	$(MAKE) check-placed check-floorplan early
-	$(MAKE) check-negative
+	$(MAKE) check-placed check-floorplan check-vt early
+	$(MAKE) check-negative check-vt-negative
 
 # Each own check must fail on a deliberately bad input: a bank column in the wrong
 # orientation for the floorplan check, a cell without supply pins for the placed check.
@@ -197,7 +200,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_3_scan.odb flow/cts.tcl $(SDC_FILE) $(STAGE_CORNE
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/grt.tcl scripts/congestion_picture.py $(SDC_FILE) $(STAGE_CORNERS)
 	$(call openroad_stage,grt,$<,$@)
-	$(OPENROAD) -python -no_init -exit scripts/congestion_picture.py $(BUILD)/reports/grt_congestion.csv \
+	$(OPENROAD) -python -no_init -exit scripts/congestion_picture.py $@ $(BUILD)/5_1_grt.guide \
 	  $(BUILD)/reports/grt_congestion.png
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/drt.tcl $(STAGE_CORNERS)
@@ -229,3 +232,52 @@ CLOCK_TREE_DB ?= $(BUILD)/4_cts.odb
 check-clock-tree: $(CLOCK_TREE_DB)
 	STAGE_IN=$(abspath $<) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
 	  -log $(BUILD)/logs/check_clock_tree.log scripts/check_clock_tree.tcl
+
+# RESET, SCAN SHIFT AND VT CHECKS
+CHECK_BUILD ?= $(BUILD)/checks
+SCAN_SHIFT_DB ?= $(BUILD)/3_3_scan.odb
+VT_DB ?= $(BUILD)/3_2_detail_place.odb
+VT_START_DB ?= $(BUILD)/2_5_scan.odb
+VT_LIMIT ?= 0.35
+VT_REPORT ?= $(CHECK_BUILD)/check_vt.txt
+
+.PHONY: check-reset-x check-scan-shift check-vt
+.PHONY: check-reset-x-negative check-scan-shift-negative check-vt-negative
+
+$(CHECK_BUILD):
+	mkdir -p $@
+
+check-reset-x: | $(CHECK_BUILD)
+	bash scripts/check_reset_x.sh $(CHECK_BUILD)/reset_x
+
+check-scan-shift: $(SCAN_SHIFT_DB) | $(CHECK_BUILD)
+	bash scripts/check_scan_shift.sh $< $(CHECK_BUILD)/scan_shift
+
+check-vt: $(VT_DB) $(VT_START_DB) | $(CHECK_BUILD)
+	$(OPENROAD) -no_init -exit -threads $(NUM_CORES) -python scripts/check_vt.py --odb $(VT_DB) \
+	  --start $(VT_START_DB) --limit $(VT_LIMIT) --utilization $(START_UTILIZATION) \
+	  --report $(VT_REPORT)
+
+# Each of these must fail: one reset left out, one scan input moved onto another chain,
+# and a Vt limit below the SLVT share of the design.
+check-reset-x-negative: | $(CHECK_BUILD)
+	for skip in no_core_reset no_apb_reset; do \
+	  if bash scripts/check_reset_x.sh $(CHECK_BUILD)/reset_x_bad +$$skip \
+	    > $(CHECK_BUILD)/negative_reset_x_$$skip.log 2>&1; then \
+	    echo "check-reset-x passed with +$$skip"; exit 1; fi; \
+	  grep "RESET X FAIL" $(CHECK_BUILD)/negative_reset_x_$$skip.log || exit 1; \
+	done
+
+check-scan-shift-negative: $(SCAN_SHIFT_DB) | $(CHECK_BUILD)
+	STAGE_IN=$(abspath $<) STAGE_OUT=$(abspath $(CHECK_BUILD))/bad_chain.odb $(OPENROAD) -no_init -exit \
+	  tests/scan/break_chain.tcl > $(CHECK_BUILD)/break_chain.log 2>&1
+	if bash scripts/check_scan_shift.sh $(CHECK_BUILD)/bad_chain.odb $(CHECK_BUILD)/scan_shift_bad \
+	  > $(CHECK_BUILD)/negative_scan_shift.log 2>&1; then \
+	  echo "check-scan-shift passed a broken chain"; exit 1; fi
+	grep "SCAN SHIFT FAIL" $(CHECK_BUILD)/negative_scan_shift.log
+
+check-vt-negative: $(VT_DB) $(VT_START_DB) | $(CHECK_BUILD)
+	if $(MAKE) check-vt VT_LIMIT=0.10 VT_REPORT=$(CHECK_BUILD)/negative_vt.txt \
+	  > $(CHECK_BUILD)/negative_vt.log 2>&1; then \
+	  echo "check-vt passed a 10% SLVT limit"; exit 1; fi
+	grep "CHECK VT FAIL" $(CHECK_BUILD)/negative_vt.log

@@ -1,7 +1,6 @@
 // Complex accumulator for one hypothesis with pilot derotation.
 module pfs_correlator (
   input  logic        clk,
-  input  logic        rst,
   input  logic        enable,
   input  logic        clear,
   input  logic [15:0] sample,
@@ -39,8 +38,8 @@ module pfs_correlator (
   logic [19:0] base_i;
   logic [19:0] base_q;
 
-  assign base_i = (clear || rst) ? 20'd0 : accumulator_i;
-  assign base_q = (clear || rst) ? 20'd0 : accumulator_q;
+  assign base_i = clear ? 20'd0 : accumulator_i;
+  assign base_q = clear ? 20'd0 : accumulator_q;
 
   always_ff @(posedge clk) begin
     accumulator_i <= base_i + term_i + {19'd0, carry_i};

@@ -110,14 +110,18 @@ module pfs_correlator_bank #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      clear_q    <= 1'b0;
       end_q      <= 1'b0;
       end_shadow <= 1'b0;
     end else begin
-      clear_q    <= word_clear;
       end_q      <= word_end;
       end_shadow <= end_q;
     end
+  end
+
+  // Reset reaches the accumulators through the registered clear, which keeps the
+  // reset tree off the accumulator loop.
+  always_ff @(posedge clk) begin
+    clear_q <= rst || word_clear;
   end
 
   // ACCUMULATORS
@@ -127,7 +131,6 @@ module pfs_correlator_bank #(
   for (genvar j = 0; j < H; j++) begin : g_correlator
     pfs_correlator u_correlator (
       .clk              (clk),
-      .rst              (rst),
       .enable           (enable_q[j]),
       .clear            (clear_q),
       .sample           (sample_q[j]),

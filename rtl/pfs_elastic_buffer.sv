@@ -437,7 +437,12 @@ module pfs_elastic_buffer (
       drop_2        <= drop_1;
       repeat_2      <= repeat_1;
     end
-    if (read_valid_3) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_frame <= 1'b0;
+    end else if (read_valid_3) begin
       out_frame <= frame_3;
     end
   end
