@@ -200,7 +200,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_3_scan.odb flow/cts.tcl $(SDC_FILE) $(STAGE_CORNE
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/grt.tcl scripts/congestion_picture.py $(SDC_FILE) $(STAGE_CORNERS)
 	$(call openroad_stage,grt,$<,$@)
-	$(OPENROAD) -python -no_init -exit scripts/congestion_picture.py $@ $(BUILD)/5_1_grt.guide \
+	$(OPENROAD) -python -no_init -exit scripts/congestion_picture.py $@ $(BUILD)/5_1_grt.segments \
 	  $(BUILD)/reports/grt_congestion.png
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/drt.tcl $(STAGE_CORNERS)
@@ -281,3 +281,10 @@ check-vt-negative: $(VT_DB) $(VT_START_DB) | $(CHECK_BUILD)
 	  > $(CHECK_BUILD)/negative_vt.log 2>&1; then \
 	  echo "check-vt passed a 10% SLVT limit"; exit 1; fi
 	grep "CHECK VT FAIL" $(CHECK_BUILD)/negative_vt.log
+
+# IR DROP FEED POINTS
+# The crossings of the block's M7 straps with the chip's assumed M8 straps, written
+# into the sign-off configuration.
+.PHONY: power-sources
+power-sources: $(BUILD)/2_4_pdn.odb scripts/power_sources.py
+	$(OPENROAD) -python -no_init -exit scripts/power_sources.py $< signoff/tadley_pfs.power.toml

@@ -1,4 +1,4 @@
-include = "signoff/tadley_pfs.limits.toml"
+include = ["signoff/tadley_pfs.limits.toml", "signoff/tadley_pfs.power.toml"]
 design = "design.json"
 patience = 4
 
