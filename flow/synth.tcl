@@ -14,7 +14,14 @@ setattr -unset init
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # GENERIC SYNTHESIS
-synth -flatten -top $::env(DESIGN_NAME) -run :fine \
+synth -top $::env(DESIGN_NAME) -run :coarse
+yosys proc
+
+# Every correlator registers its own copy of the pilot code, the enable and the clear, and
+# opt_merge would fold the copies back into one flop that drives all 32 accumulator loops.
+setattr -set keep 1 w:u_correlator_bank.code_q w:u_correlator_bank.enable_q w:u_correlator_bank.clear_q %u %u %ci1 t:\$dff %i
+
+synth -flatten -top $::env(DESIGN_NAME) -run coarse:fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 synth -top $::env(DESIGN_NAME) -run fine:check -noabc \

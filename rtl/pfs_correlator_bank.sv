@@ -49,7 +49,7 @@ module pfs_correlator_bank #(
   logic [H-1:0][15:0] sample_q;
   (* keep *) logic [H-1:0][1:0] code_q;       // one register per correlator, never merged
   logic [H-1:0]       enable_q;
-  logic               clear_q;
+  logic [H-1:0]       clear_q;
   logic               end_q;
   logic               end_shadow;
 
@@ -106,6 +106,12 @@ module pfs_correlator_bank #(
         enable_q[j] <= word_accumulate && lane_used;
       end
     end
+
+    // Reset reaches the accumulator through its own registered clear, which keeps
+    // the reset tree off the accumulator loop.
+    always_ff @(posedge clk) begin
+      clear_q[j] <= rst || word_clear;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -118,11 +124,6 @@ module pfs_correlator_bank #(
     end
   end
 
-  // Reset reaches the accumulators through the registered clear, which keeps the
-  // reset tree off the accumulator loop.
-  always_ff @(posedge clk) begin
-    clear_q <= rst || word_clear;
-  end
 
   // ACCUMULATORS
   logic [H-1:0][19:0] accumulator_i;
@@ -132,7 +133,7 @@ module pfs_correlator_bank #(
     pfs_correlator u_correlator (
       .clk              (clk),
       .enable           (enable_q[j]),
-      .clear            (clear_q),
+      .clear            (clear_q[j]),
       .sample           (sample_q[j]),
       .code             (code_q[j]),
       .accumulator_i    (accumulator_i[j]),
