@@ -16,7 +16,7 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 <img src="doc/images/placed.png" width="250" alt="placed tadley_pfs">
 
 The picture shows the placed block (97.1 x 194.4 um core), drawn by `make
-picture` from the detailed placement of run r05. Cells are coloured by unit:
+picture` from the detailed placement of run r06. Cells are coloured by unit:
 correlator bank blue, input stage light blue, elastic buffer orange, peak and
 loop unit magenta, cascade green, APB registers yellow, and unnamed logic gates
 grey. The eight banks stand in two columns in the middle.
@@ -28,13 +28,14 @@ designed floorplan, and its RTL passes the testbench, coverage and mutants
 checks of `signoff`. Clock tree, routing, GDS and the full sign-off run are
 still open.
 
-Figures below come from commit `e95da92`, whose `make test` passed in a clean clone in 20 minutes, and the runs named in the table
-(`runs/` holds one record per run).
+Figures below come from commit `f035c33`, whose `make test` passed in a clean
+clone in 19 minutes, and from the runs named in the table (`runs/` holds one
+record per run).
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup WNS at SS, placed, ideal clocks | at least -50 ps | +34.8 ps, TNS 0 | r05 |
-| hold WNS at SS, placed, ideal clocks | at least 0 | +29.3 ps | r05 |
+| setup WNS at SS, placed, ideal clocks | at least -50 ps | +14.7 ps (register paths +103.1 ps), TNS 0 | r06 |
+| hold WNS at SS, placed, ideal clocks | at least 0 | +29.3 ps | r06 |
 | throughput (`bench_words_per_cycle`) | 1.0 word per cycle | 1.000 | `signoff --only bench` |
 | lock from reset, clean pilots (`bench_lock_cycles`) | at most 20,000 cycles | 4,155 | `signoff --only bench` |
 | column of four locks, relocks after one reset | within 20,000 cycles | 4,473 and 4,453 | `tests/column` |
@@ -42,9 +43,9 @@ Figures below come from commit `e95da92`, whose `make test` passed in a clean cl
 | cascade latency per copy | exactly 2 cycles each way | 2 | bench assertion |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` |
 | RTL line and branch coverage | 90% | 98.4%, 97.0% | `signoff --only coverage` |
-| utilization at start | 48% | 47.94% | r05, `make check-floorplan` |
-| SLVT share | at most 35% of cells | 15.1% | r05 |
-| cells at synthesis | about 50,000 planned | 43,085 logic cells (46,548 placed) at `HYPOTHESES` = 32 | r01, r05 |
+| utilization at start | 48% | 47.90% | r06, `make check-vt` |
+| SLVT share | at most 35% of cells | 12.2% | r06, `make check-vt` |
+| cells at synthesis | about 50,000 planned | 44,333 logic cells (47,650 placed) at `HYPOTHESES` = 32 | r01, r06 |
 | core clock insertion and skew | 280 to 350 ps, 80 ps | not built yet | open |
 | setup and hold in every mode at SS and FF, extracted | at least 0 | not routed yet | open |
 | static IR drop | 2% per rail | not run | open |
