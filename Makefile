@@ -215,18 +215,21 @@ $(BUILD)/5_4_fill.odb: $(BUILD)/5_3_eco.odb flow/fill.tcl $(STAGE_COMMON)
 $(BUILD)/6_final.odb: $(BUILD)/5_4_fill.odb flow/final.tcl $(SDC_FILE) $(STAGE_CORNERS)
 	$(call openroad_stage,final,$<,$@)
 
-# The SRAM has no layout in the platform, so it is streamed as an empty cell.
+# The SRAM has no layout in the platform, so it is streamed as an empty cell. The generated .lyt names
+# the platform LEFs relative to the results folder, which fails behind the build link, so they are made absolute.
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	$(MAKE) -C $(FLOW_HOME) -f Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	  do-klayout_tech do-klayout
+	sed -i 's#<lef-files>[./]*/opt/#<lef-files>/opt/#g' $(ORFS_WORK)/objects/asap7/$(DESIGN_NICKNAME)/base/klayout.lyt
+	mkdir -p $(ORFS_RESULTS)
 	cp $(BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
 	  -rd in_def=$(ORFS_RESULTS)/6_final.def \
-	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LR]_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds)" \
+	  -rd in_files="$(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)" \
 	  -rd seal_file="" -rd out_file=$(abspath $@) \
 	  -rd tech_file=$(ORFS_WORK)/objects/asap7/$(DESIGN_NICKNAME)/base/klayout.lyt \
 	  -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
 
 CLOCK_TREE_DB ?= $(BUILD)/4_cts.odb
 check-clock-tree: $(CLOCK_TREE_DB)

@@ -5,3 +5,8 @@ r03_scan_enable,detail_place,21.4,0.0,29.3,0.099,,9125,46119
 r04_placement,detail_place,21.4,0.0,29.3,0.099,,9171,46263
 r05_pilot_codes,detail_place,34.8,0.0,29.3,0.193,,9199,46548
 r06_correlator_registers,detail_place,14.7,0.0,29.3,0.195,,9299,47650
+r07_scan_stitch,scan_stitch,-103.5,-114.4,-9.8,,,9202,
+r08_clock_tree,cts,7.9,0.0,-0.1,,,9918,
+r09_routing,grt,0.1,0.0,2.1,0,,9985,
+r09_routing_current_netlist,grt,19.0,0.0,4.7,0,,9940,
+r09_routing,drt,,,,,18254,,

@@ -1,4 +1,4 @@
-r06 clock tree
+r08 clock tree
 ==============
 
 The plan asks for a clk tree between 280 and 350 ps at SS, with the banks early
@@ -45,8 +45,7 @@ What we tried
   mean (345 ps). A gate's delay follows the slew of the net that it hangs on,
   and gates that share a net move each other, so two correction passes
   oscillated (one branch went from 323 to 398 ps). Skew at SS was 193 ps and
-  2,629 endpoints failed hold. We stopped that run
-  (``build/phys_scratch/cts_balance_attempt.log``).
+  2,629 endpoints failed hold. We stopped that run.
 
 The committed script keeps the stock tree with the port buffer. The free
 registers average 409 ps, so the banks are hung 50 ps ahead of them (target
@@ -69,7 +68,8 @@ Results
     CHECK CLOCK TREE FAIL 2
 
 The check takes the earliest early arrival and the latest late arrival, so the
-5% derates are inside the skew figure. Two bank pins ended near 440 ps because
+5% derates are inside the skew figure. The current netlist (after r06), built
+with the same scripts in a scratch folder, gave 331.6 to 490.8 ps and 159.1 ps. Two bank pins ended near 440 ps because
 their nets were buffered again by repair after they were hung.
 
 =============================  ===================  ===================
@@ -85,7 +85,7 @@ design area                    9,202 um2            9,918 um2
 =============================  ===================  ===================
 
 The 0.1 ps at FF is left by the final legalization. Global route repairs it
-(r07).
+(r09).
 
 Open
 ----
@@ -95,7 +95,7 @@ Open
   macro tree for the gates should go, so that the builder needs no delay
   chains. That is RTL and script work for the next round.
 * 6,075 hold buffers (7% of the area) is a direct cost of the skew and of chains
-  cut by location only (r05).
+  cut by location only (r07).
 * Shift mode was not timed in the flow. The SI hops are timed in the functional
   mode too (their checks carry no condition on SE), so hold on them is covered
   at the functional clock tree.

@@ -1,9 +1,11 @@
-r05 scan stitching
+r07 scan stitching
 ==================
 
 The scan stage before placement swaps every DFFHQN for its SDFH twin and ties
 each SI to the flop's own QN. ``flow/scan_stitch.tcl`` now builds the 16 chains
-on the placed database (``3_2_detail_place.odb`` to ``3_3_scan.odb``).
+on the placed database (``3_2_detail_place.odb`` to ``3_3_scan.odb``). This run
+and r08 to r10 were made on the netlist from before the per-correlator
+registers of r06 (9,200 um2 placed, +26.3 ps at SS).
 
 Chains
 ------
@@ -37,8 +39,8 @@ With ideal clocks and placement parasitics:
 
 ::
 
-    T33 ss setup wns -103.5 tns -114.4 hold wns 29.3 tns 0.0
-    T33 ff setup wns 97.1 tns 0.0 hold wns -9.8 tns -208.1
+    ss setup wns -103.5 ps, tns -114.4 ps, hold wns 29.3 ps
+    ff setup wns 97.1 ps, tns 0.0 ps, hold wns -9.8 ps, tns -208.1 ps
     scan_out[14] (output)                 470.00  573.50 -103.50 (VIOLATED)
 
 The setup miss is the wire from the last flop of chain 14 to its port buffer on
@@ -47,7 +49,7 @@ are left to the clock tree stage, where ``repair_design`` buffers the long scan
 wires (26 buffers on 9 nets) and hold repair covers the hops.
 
 =============================  ===============  ===============
-item                           placed (r04)     stitched
+item                           placed           stitched
 =============================  ===============  ===============
 setup WNS at SS (ideal)        +26.3 ps         -103.5 ps
 hold WNS at FF (ideal)         not run          -9.8 ps
@@ -56,5 +58,5 @@ design area                    9,200 um2        9,202 um2
 
 The chains are cut by location only, without regard to the clock tree that is
 built later. Neighbours on different leaf nets or gated branches see the full
-skew on their QN to SI hop, which cost most of the hold buffers of r06.
+skew on their QN to SI hop, which cost most of the hold buffers of r08.
 Reordering each chain by leaf net after the tree is built was not tried.

@@ -1,0 +1,22 @@
+source $::env(FLOW_DIR)/load_corners.tcl
+set reports $::env(BUILD_DIR)/reports
+
+# DETAILED ROUTE
+lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $reports/5_2_route_drc.rpt -output_maze $::env(BUILD_DIR)/logs/maze.log \
+  -drc_report_iter_step 10 -verbose 1
+
+# CHECKS
+check_antennas
+set markers 0
+if {[file exists $reports/5_2_route_drc.rpt]} {
+  set handle [open $reports/5_2_route_drc.rpt]
+  set markers [regexp -all {violation type} [read $handle]]
+  close $handle
+}
+puts "DRT router violations $markers"
+report_design_area
+
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,87 @@
+source $::env(FLOW_DIR)/load_corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set reports $::env(BUILD_DIR)/reports
+set spef $::env(BUILD_DIR)/5_2_route.spef
+
+proc extract_and_read {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+  foreach scene {ss ff} {
+    read_spef -corner $scene $spef
+  }
+}
+
+proc violations {label} {
+  set counts {}
+  foreach scene {ss ff} {
+    lappend counts [format "%s %s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" $label $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  }
+  foreach line $counts {
+    puts "ECO $line"
+  }
+  sta::with_output_to_variable electrical [list report_check_types -max_slew -max_capacitance -violators]
+  puts $electrical
+  return [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [string match *VIOLATED* $electrical]}]
+}
+
+# EXTRACTED TIMING
+extract_and_read $spef
+set needed [violations before]
+
+if {$needed} {
+  # PLACEMENT SNAPSHOT
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # REPAIR
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin 2
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  check_placement -verbose
+  global_connect
+
+  # The router keeps old wires on every net whose pins moved, so those wires are removed first.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+  }
+  set touched [lsort -unique $touched]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO nets rerouted [llength $touched]"
+  global_route -end_incremental
+
+  # DETAILED ROUTE OF THE CHANGES
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
+  extract_and_read $spef
+  violations after
+}
+
+report_design_area
+write_db $::env(STAGE_OUT)

@@ -1,0 +1,82 @@
+source $::env(FLOW_DIR)/load_corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+set window [expr {[info exists ::env(CLOCK_WINDOW_PS)] ? $::env(CLOCK_WINDOW_PS) : "280 350"}]
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_PS)] ? $::env(CLOCK_SKEW_PS) : 80}]
+lassign $window earliest latest
+
+# PARASITICS
+# A routed database is judged on its own SPEF, anything earlier on placement estimates.
+if {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""} {
+  foreach scene {ss ff} {
+    read_spef -corner $scene $::env(CLOCK_TREE_SPEF)
+  }
+} else {
+  estimate_parasitics -placement
+}
+
+proc clock_arrival {pin scene} {
+  sta::with_output_to_variable text [list report_arrival -scene $scene $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [list $early $late]
+  }
+  return ""
+}
+
+# LATENCY AT EVERY SINK
+# report_clock_latency covers every clk sink, the bank clock pins included. Its earliest figure is an
+# early arrival and its latest a late one, so the 5% derates count against the window and the skew.
+set failures 0
+foreach scene {ss ff} {
+  sta::with_output_to_variable text [list report_clock_latency -clock clk -scene $scene]
+  set rise [lindex [regexp -inline {rise -> rise.*?\n\n} $text] 0]
+  if {![regexp {\n\s*([-0-9.]+)\s+network latency (\S+)} $rise -> low low_sink] ||
+      ![regexp {\n\s+([-0-9.]+) network latency (\S+)} $rise -> high high_sink]} {
+    puts "CLOCK TREE $scene: no latency report for clk"
+    incr failures
+    continue
+  }
+  regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $rise -> low high
+  set skew [expr {$high - $low}]
+  puts [format "CLOCK TREE %s clk insertion %.1f to %.1f ps, skew %.1f ps" $scene $low $high $skew]
+  puts "CLOCK TREE $scene earliest $low_sink, latest $high_sink"
+
+  set bank_low 1e9
+  set bank_high -1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+      continue
+    }
+    foreach pin {rclk wclk} {
+      lassign [clock_arrival [get_pins [$inst getName]/$pin] $scene] early late
+      if {$early eq ""} {
+        puts "FAIL [$inst getName]/$pin has no clk arrival"
+        incr failures
+        continue
+      }
+      set bank_low [expr {min($bank_low, $early)}]
+      set bank_high [expr {max($bank_high, $late)}]
+    }
+  }
+  puts [format "CLOCK TREE %s bank clock pins %.1f to %.1f ps" $scene $bank_low $bank_high]
+
+  # Only the slow corner is judged. The fast figures are for the record.
+  if {$scene ne "ss"} {
+    continue
+  }
+  if {$low < $earliest || $high > $latest} {
+    puts [format "FAIL insertion %.1f to %.1f ps, outside %s to %s ps" $low $high $earliest $latest]
+    incr failures
+  }
+  if {$skew > $skew_limit} {
+    puts [format "FAIL skew %.1f ps over %s ps" $skew $skew_limit]
+    incr failures
+  }
+}
+
+if {$failures > 0} {
+  puts "CHECK CLOCK TREE FAIL $failures"
+  exit 1
+}
+puts "CHECK CLOCK TREE PASS"
