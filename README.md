@@ -25,8 +25,10 @@ grey. The eight banks stand in two columns in the middle.
 
 The design is not signed off. It is synthesized and placed at full size on its
 designed floorplan, and its RTL passes the testbench, coverage and mutants
-checks of `signoff`. Clock tree, routing, GDS and the full sign-off run are
-still open.
+checks of `signoff`. Scan chains are stitched, the clock tree is built and
+global route has no overflow, but the tree misses its insertion window and skew
+limit, detailed routing is not clean yet, and there is no GDS and no full
+sign-off run.
 
 Figures below come from commit `f035c33`, whose `make test` passed in a clean
 clone in 19 minutes, and from the runs named in the table (`runs/` holds one
@@ -46,7 +48,11 @@ record per run).
 | utilization at start | 48% | 47.90% | r06, `make check-vt` |
 | SLVT share | at most 35% of cells | 12.2% | r06, `make check-vt` |
 | cells at synthesis | about 50,000 planned | 44,333 logic cells (47,650 placed) at `HYPOTHESES` = 32 | r01, r06 |
-| core clock insertion and skew | 280 to 350 ps, 80 ps | not built yet | open |
+| scan chains | 16 (15 on `clk`, 1 on `pclk`) | 16: 537 to 538 flops on `clk`, 241 on `pclk`; shift simulation passes | r07, `make check-scan-shift` |
+| core clock insertion and skew at SS | 280 to 350 ps, 80 ps | 333.7 to 518.7 ps, 184.9 ps (fails) | r08, `make check-clock-tree` |
+| setup and hold at SS and FF, global route parasitics | at least 0 | +0.1 ps setup, +2.1 ps hold (r05 netlist); +19.0 and +4.7 ps (r06 netlist) | r09 |
+| global route overflow | 0 | 0 on every layer | r09 |
+| detailed route DRC | 0 | 18,254 markers after the first pass, not finished | r09 |
 | setup and hold in every mode at SS and FF, extracted | at least 0 | not routed yet | open |
 | static IR drop | 2% per rail | not run | open |
 | Liberty views against extracted timing | within 5 ps | not built yet | open |
@@ -71,13 +77,28 @@ Closed:
 
 Open:
 
-- scan chain stitching (the scan flops are swapped in, the 16 chains are not
-  stitched yet), the clock tree, routing, ECO, fill and GDS;
-- the full `signoff` run in both modes at every corner, power and IR drop;
-- the project's own scripts for insertion delay and skew, Liberty views, the
-  abutment check, the scan shift simulation and the four-state reset check;
+- the clock tree: the 15 clock gates get a tree of their own and the shadow
+  bank's gate drives 1,299 flip-flops, so insertion reaches 519 ps and skew
+  185 ps (r08); the fix is smaller gates in the RTL and a tree without the
+  separate gate level;
+- detailed routing to zero markers, then the ECO, fill, final and GDS stages,
+  whose scripts exist but have not run on a routed block;
+- the full `signoff` run in both modes at every corner, power and IR drop
+  (the IR feed points at the assumed M8 straps are in
+  `signoff/tadley_pfs.power.toml`);
+- the Liberty views against extracted timing and the abutment check;
 - the hand-off views and `make signoff`;
 - RTL freeze.
+
+Own checks that run today: floorplan and scan targets, placed design (macros,
+placement, supplies), Vt share and start utilization, four-state reset states
+(Icarus), scan shift through all 16 chains, and clock insertion and skew. Each
+was seen to fail on a deliberately bad input (`make check-negative
+check-vt-negative check-reset-x-negative check-scan-shift-negative`).
+
+The global-route picture is `doc/images/grt_congestion.png` (run r09). Its
+colours are our own per-tile estimate from the routed segments, coarser than
+the router's count, which reports no overflow.
 
 The block has one level, so flat timing across a hierarchy does not apply.
 
@@ -94,7 +115,9 @@ Python 3 with NumPy and pytest.
 |---|---|
 | `make test` | the test command, run by CI: model self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the column test, the flow through detailed placement, the floorplan and placed checks, `signoff run --early` on the placed database, and both checks on deliberately bad inputs |
 | `make synth`, `make floorplan`, `make place`, `make timing` | the flow stages, each saving a database in `build/flow/` |
-| `make check-floorplan`, `make check-placed` | floorplan and scan targets, and macros, placement and supplies of the placed design |
+| `make scan-stitch`, `make cts`, `make grt`, `make drt`, `make eco`, `make fill`, `make final`, `make gds` | the stages after placement, each saving a database in `build/flow/` |
+| `make check-floorplan`, `make check-placed`, `make check-vt` | floorplan and scan targets, macros, placement and supplies of the placed design, Vt share and start utilization |
+| `make check-reset-x`, `make check-scan-shift`, `make check-clock-tree` | four-state reset states, scan shift through every chain, clock insertion and skew |
 | `make picture` | the placement picture above |
 | `python3 model/gen_vectors.py --out tests/cases` | rebuilds the committed test vectors |
 | `bash tests/column/run_column.sh` | the column test alone |
