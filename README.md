@@ -30,9 +30,10 @@ global route has no overflow, but the tree misses its insertion window and skew
 limit, detailed routing is not clean yet, and there is no GDS and no full
 sign-off run.
 
-Figures below come from commit `f035c33`, whose `make test` passed in a clean
-clone in 19 minutes, and from the runs named in the table (`runs/` holds one
-record per run).
+The placement and function figures below come from commit `f035c33`, whose
+`make test` passed in a clean clone in 19 minutes. The figures of runs r07 to
+r09 come from the stage scripts of commit `6f69edd`, on the netlists that their
+records name (`runs/` holds one record per run).
 
 | target | required | measured | run |
 |---|---|---|---|
