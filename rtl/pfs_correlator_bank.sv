@@ -171,7 +171,12 @@ module pfs_correlator_bank #(
   end
 
   // SHADOW BANK
-  logic               shadow_clk;
+  // Each group of four correlators has its own gate, so that no gated branch of the
+  // clock tree carries more than about 160 flip-flops.
+  localparam int GROUP = 4;
+  localparam int GROUPS = (H + GROUP - 1) / GROUP;
+
+  logic               control_clk;
   logic [H-1:0][19:0] shadow_i;
   logic [H-1:0][19:0] shadow_q;
   logic               shadow_track;
@@ -182,17 +187,44 @@ module pfs_correlator_bank #(
   logic               shadow_clean;
   logic [3:0]         shadow_epoch;
 
-  pfs_clock_gate u_shadow_gate (
+  for (genvar g = 0; g < GROUPS; g++) begin : g_shadow
+    localparam int FIRST = g * GROUP;
+    localparam int LAST = (FIRST + GROUP < H) ? FIRST + GROUP - 1 : H - 1;
+
+    logic                          group_clk;
+    logic [LAST-FIRST:0][19:0]     group_i;
+    logic [LAST-FIRST:0][19:0]     group_q;
+
+    pfs_clock_gate u_shadow_gate (
+      .clk         (clk),
+      .enable      (end_shadow || rst),
+      .test_enable (test_mode),
+      .gclk        (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (rst) begin
+        group_i <= '0;
+        group_q <= '0;
+      end else begin
+        group_i <= accumulator_i[LAST:FIRST];
+        group_q <= accumulator_q[LAST:FIRST];
+      end
+    end
+
+    assign shadow_i[LAST:FIRST] = group_i;
+    assign shadow_q[LAST:FIRST] = group_q;
+  end
+
+  pfs_clock_gate u_control_gate (
     .clk         (clk),
     .enable      (end_shadow || rst),
     .test_enable (test_mode),
-    .gclk        (shadow_clk)
+    .gclk        (control_clk)
   );
 
-  always_ff @(posedge shadow_clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
-      shadow_i      <= '0;
-      shadow_q      <= '0;
       shadow_track  <= 1'b0;
       shadow_pass   <= 1'b0;
       shadow_h0     <= 5'd0;
@@ -201,8 +233,6 @@ module pfs_correlator_bank #(
       shadow_clean  <= 1'b0;
       shadow_epoch  <= 4'd0;
     end else begin
-      shadow_i      <= accumulator_i;
-      shadow_q      <= accumulator_q;
       shadow_track  <= record_track;
       shadow_pass   <= record_pass;
       shadow_h0     <= record_h0;
