@@ -34,6 +34,14 @@ setup WNS after repair                 +16.5 ps            +15.5 ps
 hold WNS after repair (FF)             +4.8 ps             +1.6 ps
 =====================================  ==================  ==================
 
+At placement, with ideal clocks, the same netlist gives::
+
+    setup wns 38.0 ps, tns 0.0 ps, failing endpoints 0
+    hold wns 29.4 ps, failing endpoints 0
+    group clk        worst    113.3 ps  u_cascade.sum_in_energy[7]$_SDFF_PP0_/QN -> casc_sum_out_energy[34]$_SDFF_PP0_/D
+    group in2reg     worst     38.0 ps  smp_in_valid -> u_input_stage.word_number[4]$_SDFFE_PP0P_/D
+    cells 47423, without buffers and ties 44100, LVT 25.9%, RVT 61.8%, SLVT 12.3%
+
 The gated branches now sit around the free registers' mean, and the latest sink
 came down by 61 ps, but the skew did not improve. The earliest and latest sinks
 are both elastic buffer registers (``push_tag`` and ``head_tag``) next to the

@@ -10,4 +10,5 @@ r08_clock_tree,cts,7.9,0.0,-0.1,,,9918,
 r09_routing,grt,0.1,0.0,2.1,0,,9985,
 r09_routing_current_netlist,grt,19.0,0.0,4.7,0,,9940,
 r09_routing,drt,,,,,18254,,
+r10_shadow_gates,detail_place,38.0,0.0,29.4,,,9286,47423
 r10_shadow_gates,cts,15.5,0.0,1.6,,,9922,

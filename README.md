@@ -16,7 +16,7 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 <img src="doc/images/placed.png" width="250" alt="placed tadley_pfs">
 
 The picture shows the placed block (97.1 x 194.4 um core), drawn by `make
-picture` from the detailed placement of run r06. Cells are coloured by unit:
+picture` from the detailed placement of run r10. Cells are coloured by unit:
 correlator bank blue, input stage light blue, elastic buffer orange, peak and
 loop unit magenta, cascade green, APB registers yellow, and unnamed logic gates
 grey. The eight banks stand in two columns in the middle.
@@ -30,15 +30,15 @@ global route has no overflow, but the tree misses its insertion window and skew
 limit, detailed routing is not clean yet, and there is no GDS and no full
 sign-off run.
 
-The placement and function figures below come from commit `f035c33`, whose
-`make test` passed in a clean clone in 19 minutes. The figures of runs r07 to
-r09 come from the stage scripts of commit `6f69edd`, on the netlists that their
-records name (`runs/` holds one record per run).
+The placement, clock tree and function figures below come from commit
+`3e8c524`, whose `make test` passed in a clean clone in 20 minutes. The figures of runs r07
+to r09 come from the stage scripts of commit `6f69edd`, on the netlists that
+their records name (`runs/` holds one record per run).
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup WNS at SS, placed, ideal clocks | at least -50 ps | +14.7 ps (register paths +103.1 ps), TNS 0 | r06 |
-| hold WNS at SS, placed, ideal clocks | at least 0 | +29.3 ps | r06 |
+| setup WNS at SS, placed, ideal clocks | at least -50 ps | +38.0 ps (register paths +113.3 ps), TNS 0 | r10 |
+| hold WNS at SS, placed, ideal clocks | at least 0 | +29.4 ps | r10 |
 | throughput (`bench_words_per_cycle`) | 1.0 word per cycle | 1.000 | `signoff --only bench` |
 | lock from reset, clean pilots (`bench_lock_cycles`) | at most 20,000 cycles | 4,155 | `signoff --only bench` |
 | column of four locks, relocks after one reset | within 20,000 cycles | 4,473 and 4,453 | `tests/column` |
@@ -46,11 +46,11 @@ records name (`runs/` holds one record per run).
 | cascade latency per copy | exactly 2 cycles each way | 2 | bench assertion |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | `signoff --only mutants` |
 | RTL line and branch coverage | 90% | 98.4%, 97.0% | `signoff --only coverage` |
-| utilization at start | 48% | 47.90% | r06, `make check-vt` |
-| SLVT share | at most 35% of cells | 12.2% | r06, `make check-vt` |
-| cells at synthesis | about 50,000 planned | 44,333 logic cells (47,650 placed) at `HYPOTHESES` = 32 | r01, r06 |
+| utilization at start | 48% | 47.85% | r10, `make check-vt` |
+| SLVT share | at most 35% of cells | 12.3% | r10, `make check-vt` |
+| cells at synthesis | about 50,000 planned | 44,108 logic cells (47,423 placed) at `HYPOTHESES` = 32 | r01, r10 |
 | scan chains | 16 (15 on `clk`, 1 on `pclk`) | 16: 537 to 538 flops on `clk`, 241 on `pclk`; shift simulation passes | r07, `make check-scan-shift` |
-| core clock insertion and skew at SS | 280 to 350 ps, 80 ps | 333.7 to 518.7 ps, 184.9 ps (fails) | r08, `make check-clock-tree` |
+| core clock insertion and skew at SS | 280 to 350 ps, 80 ps | 264.9 to 429.5 ps, 164.6 ps (fails) | r10, `make check-clock-tree` |
 | setup and hold at SS and FF, global route parasitics | at least 0 | +0.1 ps setup, +2.1 ps hold (r05 netlist); +19.0 and +4.7 ps (r06 netlist) | r09 |
 | global route overflow | 0 | 0 on every layer | r09 |
 | detailed route DRC | 0 | 18,254 markers after the first pass, not finished | r09 |
@@ -78,10 +78,11 @@ Closed:
 
 Open:
 
-- the clock tree: the 15 clock gates get a tree of their own and the shadow
-  bank's gate drives 1,299 flip-flops, so insertion reaches 519 ps and skew
-  185 ps (r08); the fix is smaller gates in the RTL and a tree without the
-  separate gate level;
+- the clock tree: insertion 264.9 to 429.5 ps and 164.6 ps of skew at SS
+  (r10). Splitting the shadow bank's gate (1,299 flip-flops) into eight took
+  the latest sink down by 61 ps but left the skew, whose extremes are the
+  elastic buffer registers that the tree moves early and late around the
+  banks; the separate level that the builder gives to clock gates is next;
 - detailed routing to zero markers, then the ECO, fill, final and GDS stages,
   whose scripts exist but have not run on a routed block;
 - the full `signoff` run in both modes at every corner, power and IR drop
