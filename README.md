@@ -15,7 +15,7 @@ tests are in [doc/design_review.rst](doc/design_review.rst).
 
 <img src="doc/images/placed.png" width="250" alt="placed tadley_pfs">
 
-The picture shows the placed block (97.1 x 194.4 um core), drawn by `make
+The picture shows the placed block (97.8 x 196.0 um core), drawn by `make
 picture` from the detailed placement of run r10. Cells are coloured by unit:
 correlator bank blue, input stage light blue, elastic buffer orange, peak and
 loop unit magenta, cascade green, APB registers yellow, and unnamed logic gates
