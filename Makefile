@@ -76,9 +76,13 @@ $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha256
 
 # PHYSICAL STAGES
 define openroad_stage
-	STAGE_IN=$(abspath $(2)) STAGE_OUT=$(abspath $(3)) \
-	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
+	STAGE_IN=$(abspath $(2)) STAGE_OUT=$(abspath $(3)) NUM_CORES=$(or $(4),$(NUM_CORES)) \
+	  $(OPENROAD) -no_init -exit -threads $(or $(4),$(NUM_CORES)) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 endef
+
+# Routing stages run on more threads. The count is pinned, since the detailed router repeats exactly only
+# at a fixed thread count.
+ROUTE_CORES ?= 12
 
 $(BUILD)/2_1_outline.odb: $(BUILD)/stamps/outline.sha256
 	$(call openroad_stage,floorplan,$(BUILD)/1_synth.v,$@)
@@ -199,15 +203,15 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_3_scan.odb flow/cts.tcl $(SDC_FILE) $(STAGE_CORNE
 	$(call openroad_stage,cts,$<,$@)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/grt.tcl scripts/congestion_picture.py $(SDC_FILE) $(STAGE_CORNERS)
-	$(call openroad_stage,grt,$<,$@)
+	$(call openroad_stage,grt,$<,$@,$(ROUTE_CORES))
 	$(OPENROAD) -python -no_init -exit scripts/congestion_picture.py $@ $(BUILD)/5_1_grt.segments \
 	  $(BUILD)/reports/grt_congestion.png
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/drt.tcl $(STAGE_CORNERS)
-	$(call openroad_stage,drt,$<,$@)
+	$(call openroad_stage,drt,$<,$@,$(ROUTE_CORES))
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl $(SDC_FILE) $(STAGE_CORNERS)
-	$(call openroad_stage,eco,$<,$@)
+	$(call openroad_stage,eco,$<,$@,$(ROUTE_CORES))
 
 $(BUILD)/5_4_fill.odb: $(BUILD)/5_3_eco.odb flow/fill.tcl $(STAGE_COMMON)
 	$(call openroad_stage,fill,$<,$@)
@@ -232,9 +236,21 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
 
 CLOCK_TREE_DB ?= $(BUILD)/4_cts.odb
+CLOCK_TREE_SPEF ?=
+export CLOCK_TREE_SPEF
 check-clock-tree: $(CLOCK_TREE_DB)
 	STAGE_IN=$(abspath $<) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
 	  -log $(BUILD)/logs/check_clock_tree.log scripts/check_clock_tree.tcl
+
+# A bank clock pin moved onto the port net must fail the window.
+.PHONY: check-clock-tree-negative
+check-clock-tree-negative: $(BUILD)/4_cts.odb
+	STAGE_IN=$(abspath $<) STAGE_OUT=$(abspath $(BUILD))/early_bank.odb $(OPENROAD) -no_init -exit \
+	  tests/clock/early_bank.tcl > $(BUILD)/logs/early_bank.log 2>&1
+	if STAGE_IN=$(abspath $(BUILD))/early_bank.odb CLOCK_TREE_SPEF= $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
+	  scripts/check_clock_tree.tcl > $(BUILD)/logs/negative_clock_tree.log 2>&1; then \
+	  echo "check_clock_tree.tcl passed a bank clocked from the port"; exit 1; fi
+	grep "FAIL insertion" $(BUILD)/logs/negative_clock_tree.log
 
 # RESET, SCAN SHIFT AND VT CHECKS
 CHECK_BUILD ?= $(BUILD)/checks
@@ -291,3 +307,4 @@ check-vt-negative: $(VT_DB) $(VT_START_DB) | $(CHECK_BUILD)
 .PHONY: power-sources
 power-sources: $(BUILD)/2_4_pdn.odb scripts/power_sources.py
 	$(OPENROAD) -python -no_init -exit scripts/power_sources.py $< signoff/tadley_pfs.power.toml
+

@@ -7,12 +7,17 @@ set dbu [$block getDbUnitsPerMicron]
 set bank_target 285.0           ;# ps at SS, bank rclk and wclk
 set launch_target 335.0         ;# ps at SS, registers that drive bank inputs
 set skew_buffer BUFx4_ASAP7_75t_L
+set feed_buffer BUFx12_ASAP7_75t_L
+set bank_feed_buffer BUFx12_ASAP7_75t_L
+set bank_feed_delay 20.0        ;# ps at SS through a bank clock buffer
+set feed_delay 55.0             ;# ps at SS through a gate feed buffer
 
-# Late rising arrival of clk at a pin in ps, empty where clk does not reach it.
+# Nominal rising arrival of clk at a pin in ps, empty where clk does not reach it. The targets are nominal,
+# so the mean of the early and late arrivals is taken, which cancels the 5% derates.
 proc clock_arrival {pin scene} {
   sta::with_output_to_variable text [list report_arrival -scene $scene $pin]
   if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return $late
+    return [expr {($early + $late) / 2.0}]
   }
   return ""
 }
@@ -35,9 +40,72 @@ foreach name $banks {
   }
 }
 
+# WEST AND EAST TRUNK
+# The bank block splits the register field in two. One tree over both halves put its branch points on the
+# block's west edge, and the east half came out 30 to 60 ps late. Each half gets a tap buffer and a tree of its
+# own. The clock gates come off the tree here and go back on it at an arrival chosen from their own branch delay.
+set tree_options {}
+set gate_pins {}
+set bank_west 1e12
+set bank_east 0
+foreach name $banks {
+  set box [[$block findInst $name] getBBox]
+  set bank_west [expr {min($bank_west, [$box xMin])}]
+  set bank_east [expr {max($bank_east, [$box xMax])}]
+}
+set split [expr {($bank_west + $bank_east) / 2}]
+set port_net [$block findNet clk]
+set sides [dict create west {} east {}]
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_pins [list [$inst getName] [$iterm getMTerm]]
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend sides [expr {([$box xMin] + [$box xMax]) / 2 < $split ? "west" : "east"}] $iterm
+}
+foreach entry $gate_pins {
+  [[$block findInst [lindex $entry 0]] findITerm CLK] disconnect
+}
+
+set tap_master [$db findMaster BUFx12_ASAP7_75t_L]
+set tree_nets {}
+foreach side {west east} {
+  set net [odb::dbNet_create $block clk_$side]
+  $net setSigType CLOCK
+  set tap [odb::dbInst_create $block $tap_master clock_tap_$side]
+  [$tap findITerm A] connect $port_net
+  [$tap findITerm Y] connect $net
+  set x 0.0
+  set y 0.0
+  foreach iterm [dict get $sides $side] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set count [llength [dict get $sides $side]]
+  $tap setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
+  $tap setPlacementStatus PLACED
+  lappend tree_nets clk_$side
+  puts "CTS tap $side [llength [dict get $sides $side]] sinks"
+}
+global_connect
+detailed_placement
+
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets pclk
+lappend tree_options -clk_nets [join $tree_nets " "]
+
 # CLOCK TREE
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -scene ss
@@ -127,6 +195,38 @@ proc net_arrival {net} {
   return [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] ss]
 }
 
+# Free clock net within reach whose arrival is nearest to the target.
+proc nearest_net {iterm target} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best NULL
+  set best_cost 1e9
+  foreach net [buffer_nets_below $::clock_root] {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set arrival [net_arrival $net]
+    if {$arrival eq ""} {
+      continue
+    }
+    set reach [expr {double([distance [$driver getInst] $x $y]) / $::dbu}]
+    if {$reach > $::hang_reach} {
+      continue
+    }
+    set cost [expr {abs($arrival + 0.2 * $reach - $target) + 0.2 * $reach}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no free clock net near [[$iterm getInst] getName]"
+  }
+  return $best
+}
+
 # Moves a pin to the free clock net within reach whose arrival is nearest to the target.
 proc hang {iterm target} {
   set box [$iterm getBBox]
@@ -145,7 +245,7 @@ proc hang {iterm target} {
       continue
     }
     set reach [expr {double([distance [$driver getInst] $x $y]) / $::dbu}]
-    if {$reach > 60.0} {
+    if {$reach > $::hang_reach} {
       continue
     }
     set cost [expr {abs($arrival + 0.2 * $reach - $target) + 0.2 * $reach}]
@@ -164,7 +264,37 @@ proc hang {iterm target} {
     [$best getName] $best_arrival $target]
 }
 
+# Delay buffers at the clock pin of each gate whose registers land more than 8 ps ahead of the mean.
+proc pad_gates {gate_pins register_mean} {
+  for {set round 0} {$round < 4} {incr round} {
+    set added 0
+    foreach entry $gate_pins {
+      set inst [$::block findInst [lindex $entry 0]]
+      set gated [mean_arrival [register_pins_below [[$inst findITerm GCLK] getNet]]]
+      if {$gated > $register_mean - 8.0} {
+        continue
+      }
+      insert_buffer -load_pins [get_pins [$inst getName]/CLK] -buffer_cell $::skew_buffer \
+        -buffer_name clock_gate_pad_$::gate_pad -net_name clock_gate_pad_$::gate_pad
+      incr ::gate_pad
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  foreach entry $gate_pins {
+    set inst [$::block findInst [lindex $entry 0]]
+    puts [format "CTS gate %s clock %.1f ps registers %.1f ps" [$inst getName] \
+      [clock_arrival [get_pins [$inst getName]/CLK] ss] [mean_arrival [register_pins_below [[$inst findITerm GCLK] getNet]]]]
+  }
+  puts "CTS gate delay buffers $::gate_pad"
+}
+set ::gate_pad 0
+
 # REGISTER ARRIVAL
+set ::hang_reach 60.0
 set register_mean [mean_arrival [register_pins_below $clock_root]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && [clock_arrival [get_pins [$inst getName]/CLK] ss] ne ""} {
@@ -173,17 +303,167 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "CTS free registers mean %.1f ps" $register_mean]
+
+# TAP BALANCE AND GATES ON THE TREE
+# A delay buffer goes ahead of the earlier tap until the halves agree. Each gate is then hung where its
+# registers land at the free registers' mean, in two passes, the second with the branch delay just measured.
+set tap_delay 0
+while {$tap_delay < 4} {
+  set west_mean [mean_arrival [register_pins_below [$block findNet clk_west]]]
+  set east_mean [mean_arrival [register_pins_below [$block findNet clk_east]]]
+  puts [format "CTS tap means west %.1f ps, east %.1f ps" $west_mean $east_mean]
+  if {abs($west_mean - $east_mean) < 12.0} {
+    break
+  }
+  set early [expr {$west_mean < $east_mean ? "west" : "east"}]
+  insert_buffer -load_pins [get_pins clock_tap_$early/A] -buffer_cell BUFx12_ASAP7_75t_L \
+    -buffer_name clock_tap_delay_$tap_delay -net_name clock_tap_delay_$tap_delay
+  detailed_placement
+  estimate_parasitics -placement
+  incr tap_delay
+}
+
+# Buffers ahead of both taps lift a tree that came out early for the window.
+set root_delay 0
+while {$root_delay < 3 && [mean_arrival [register_pins_below $clock_root]] < 285.0} {
+  set loads {}
+  foreach iterm [$clock_root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx12_ASAP7_75t_L \
+    -buffer_name clock_root_delay_$root_delay -net_name clock_root_delay_$root_delay
+  detailed_placement
+  estimate_parasitics -placement
+  incr root_delay
+}
+set register_mean [mean_arrival [register_pins_below $clock_root]]
+puts [format "CTS free registers mean %.1f ps after %d root delay buffers" $register_mean $root_delay]
+set ::hang_reach 100.0
+set branch_delay [dict create]
+foreach entry $gate_pins {
+  set inst [$block findInst [lindex $entry 0]]
+  puts "CTS [hang [$inst findITerm CLK] [expr {$register_mean - 90.0}]]"
+}
+estimate_parasitics -placement
+foreach entry $gate_pins {
+  set inst [$block findInst [lindex $entry 0]]
+  set gated [mean_arrival [register_pins_below [[$inst findITerm GCLK] getNet]]]
+  set clock_in [clock_arrival [get_pins [$inst getName]/CLK] ss]
+  dict set branch_delay [$inst getName] [expr {$gated - $clock_in}]
+  puts [format "CTS gate %s branch delay %.1f ps" [$inst getName] [expr {$gated - $clock_in}]]
+}
+
+# The trial hang loaded the upper tree and moved the free registers, so the gates come off again and are
+# fed through one buffer for each chosen tree net, which keeps their wires off the tree.
+foreach entry $gate_pins {
+  [[$block findInst [lindex $entry 0]] findITerm CLK] disconnect
+}
+estimate_parasitics -placement
+set register_mean [mean_arrival [register_pins_below $clock_root]]
+puts [format "CTS free registers mean %.1f ps without the gates" $register_mean]
+set groups [dict create]
+foreach entry $gate_pins {
+  set inst [$block findInst [lindex $entry 0]]
+  set target [expr {$register_mean - [dict get $branch_delay [$inst getName]] - $feed_delay}]
+  set net [nearest_net [$inst findITerm CLK] $target]
+  dict lappend groups [$net getName] [$inst getName]
+}
+set feed_master [$db findMaster $feed_buffer]
+set index 0
+dict for {net_name gate_names} $groups {
+  set net [$block findNet $net_name]
+  set driver [driver_of $net]
+  set feed [odb::dbInst_create $block $feed_master clock_gate_feed_$index]
+  set feed_net [odb::dbNet_create $block clock_gate_feed_$index]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect $net
+  [$feed findITerm Y] connect $feed_net
+  set x 0.0
+  set y 0.0
+  foreach name $gate_names {
+    set box [[$block findInst $name] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    [[$block findInst $name] findITerm CLK] connect $feed_net
+  }
+  $feed setLocation [expr {int($x / [llength $gate_names])}] [expr {int($y / [llength $gate_names])}]
+  $feed setPlacementStatus PLACED
+  puts "CTS feed $index on $net_name: $gate_names"
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The feeds aim early. A gate whose registers still land early gets delay buffers at its clock pin.
+pad_gates $gate_pins $register_mean
+detailed_placement
+estimate_parasitics -placement
+set register_mean [mean_arrival [register_pins_below $clock_root]]
+puts [format "CTS free registers mean %.1f ps after the gates" $register_mean]
+
+# The feeds slowed the upper tree, so the gates are checked again against the new mean.
+pad_gates $gate_pins $register_mean
+detailed_placement
+estimate_parasitics -placement
+set register_mean [mean_arrival [register_pins_below $clock_root]]
+puts [format "CTS free registers mean %.1f ps after the gate delays" $register_mean]
 # The targets assume registers near 300 ps. A later tree keeps the banks 50 ps ahead of the registers.
 set bank_target [expr {max($bank_target, $register_mean - 50.0)}]
 set launch_target [expr {max($launch_target, $register_mean)}]
 
 # BANKS ON THE REGISTER TREE
+# Each bank clock pin is 25 fF, which slowed whatever leaf net it was hung on. Every pin gets a buffer of its
+# own beside the bank, and that buffer is hung on the tree. Pins that still land early get a delay buffer.
+set feed_master [$db findMaster $bank_feed_buffer]
+set index 0
 foreach name $banks {
   set inst [$block findInst $name]
   foreach pin {rclk wclk} {
-    puts "CTS [hang [$inst findITerm $pin] [expr {$bank_target - 5.0}]]"
+    set iterm [$inst findITerm $pin]
+    set feed [odb::dbInst_create $block $feed_master bank_clock_feed_$index]
+    set feed_net [odb::dbNet_create $block bank_clock_feed_$index]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    $iterm connect $feed_net
+    set box [$iterm getBBox]
+    $feed setLocation [expr {[$box xMin] < [[$inst getBBox] xMin] + 1000 ? [$box xMin] - 2000 : [$box xMax] + 500}] [$box yMin]
+    $feed setPlacementStatus PLACED
+    incr index
   }
 }
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set index 0
+foreach name $banks {
+  foreach pin {rclk wclk} {
+    puts "CTS [hang [[$block findInst bank_clock_feed_$index] findITerm A] [expr {$bank_target - $bank_feed_delay}]]"
+    incr index
+  }
+}
+estimate_parasitics -placement
+set pad 0
+set index 0
+foreach name $banks {
+  foreach pin {rclk wclk} {
+    for {set round 0} {$round < 3} {incr round} {
+      if {[clock_arrival [get_pins $name/$pin] ss] >= $bank_target - 3.0} {
+        break
+      }
+      insert_buffer -load_pins [get_pins bank_clock_feed_$index/A] -buffer_cell $skew_buffer \
+        -buffer_name bank_clock_pad_$pad -net_name bank_clock_pad_$pad
+      incr pad
+      estimate_parasitics -placement
+    }
+    puts [format "CTS bank %s/%s at %.1f ps" $name $pin [clock_arrival [get_pins $name/$pin] ss]]
+    incr index
+  }
+}
+puts "CTS bank delay buffers $pad"
+detailed_placement
 estimate_parasitics -placement
 
 # LATE LAUNCH INTO THE BANKS

@@ -8,6 +8,9 @@ set out [file rootname $::env(STAGE_OUT)]
 write_db $::env(STAGE_OUT)
 write_def $out.def
 write_verilog $out.v
+write_verilog -include_pwr_gnd $out.pg.v
+write_abstract_lef -bloat_occupied_layers $out.lef
+write_sdc -no_timestamp $out.sdc
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X

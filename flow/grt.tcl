@@ -8,6 +8,12 @@ lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
+# PIN ACCESS
+# The detailed router's access points are found first, so that global route plans to the same pin
+# positions that detailed route will use.
+set_thread_count $::env(NUM_CORES)
+pin_access
+
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file $reports/grt_overflow.rpt -verbose
 

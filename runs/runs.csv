@@ -12,3 +12,4 @@ r09_routing_current_netlist,grt,19.0,0.0,4.7,0,,9940,
 r09_routing,drt,,,,,18254,,
 r10_shadow_gates,detail_place,38.0,0.0,29.4,,,9286,47423
 r10_shadow_gates,cts,15.5,0.0,1.6,,,9922,
+r11_clock_trunk,cts,13.4,0.0,2.4,,,,

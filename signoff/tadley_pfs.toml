@@ -3,12 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
+build = "build/flow"
 stage = "6_final"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/6_final.gds"
 
 [[mode]]
 name = "func"
