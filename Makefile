@@ -210,8 +210,11 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/grt.tcl scripts/congestion_picture
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/drt.tcl $(STAGE_CORNERS)
 	$(call openroad_stage,drt,$<,$@,$(ROUTE_CORES))
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl $(SDC_FILE) $(STAGE_CORNERS)
-	$(call openroad_stage,eco,$<,$@,$(ROUTE_CORES))
+$(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb flow/extract.tcl $(STAGE_COMMON)
+	$(call openroad_stage,extract,$<,$@)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl $(SDC_FILE) $(STAGE_CORNERS)
+	ECO_SPEF=$(abspath $(BUILD))/5_2_route.spef $(call openroad_stage,eco,$<,$@,$(ROUTE_CORES))
 
 $(BUILD)/5_4_fill.odb: $(BUILD)/5_3_eco.odb flow/fill.tcl $(STAGE_COMMON)
 	$(call openroad_stage,fill,$<,$@)
@@ -219,9 +222,13 @@ $(BUILD)/5_4_fill.odb: $(BUILD)/5_3_eco.odb flow/fill.tcl $(STAGE_COMMON)
 $(BUILD)/6_final.odb: $(BUILD)/5_4_fill.odb flow/final.tcl $(SDC_FILE) $(STAGE_CORNERS)
 	$(call openroad_stage,final,$<,$@)
 
+# The final stage writes these beside its database.
+$(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.lef: $(BUILD)/6_final.odb
+	@test -f $@
+
 # The SRAM has no layout in the platform, so it is streamed as an empty cell. The generated .lyt names
 # the platform LEFs relative to the results folder, which fails behind the build link, so they are made absolute.
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/gds_pins.py
 	$(MAKE) -C $(FLOW_HOME) -f Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
 	  do-klayout_tech do-klayout
 	sed -i 's#<lef-files>[./]*/opt/#<lef-files>/opt/#g' $(ORFS_WORK)/objects/asap7/$(DESIGN_NICKNAME)/base/klayout.lyt
@@ -230,10 +237,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
 	  -rd in_def=$(ORFS_RESULTS)/6_final.def \
 	  -rd in_files="$(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)" \
-	  -rd seal_file="" -rd out_file=$(abspath $@) \
+	  -rd seal_file="" -rd out_file=$(abspath $(BUILD))/6_final_stream.gds \
 	  -rd tech_file=$(ORFS_WORK)/objects/asap7/$(DESIGN_NICKNAME)/base/klayout.lyt \
 	  -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/gds_pins.py $(BUILD)/6_final_stream.gds $@ >> $(BUILD)/logs/gds.log
+	tail -1 $(BUILD)/logs/gds.log
 
 CLOCK_TREE_DB ?= $(BUILD)/4_cts.odb
 CLOCK_TREE_SPEF ?=
@@ -308,3 +317,39 @@ check-vt-negative: $(VT_DB) $(VT_START_DB) | $(CHECK_BUILD)
 power-sources: $(BUILD)/2_4_pdn.odb scripts/power_sources.py
 	$(OPENROAD) -python -no_init -exit scripts/power_sources.py $< signoff/tadley_pfs.power.toml
 
+# LIBERTY VIEWS AND ABUTMENT
+include flow/views.mk
+include flow/abutment.mk
+
+# HAND-OFF VIEWS
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(BUILD)/6_final.gds views
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/tadley_pfs.gds
+	cp $(BUILD)/6_final.lef $(HANDOFF)/tadley_pfs.lef
+	cp $(BUILD)/6_final.v $(HANDOFF)/tadley_pfs.v
+	cp $(BUILD)/6_final.spef $(HANDOFF)/tadley_pfs.spef
+	cp constraints/tadley_pfs_func.sdc constraints/tadley_pfs_shift.sdc $(HANDOFF)/
+	cp $(BUILD)/views/*.lib $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# SIGN-OFF
+# Every level from a clean checkout to the GDS, then the sign-off run and the project's own checks on the
+# final database. It runs outside CI. Every step runs even after a failure, and the target fails if any did.
+OWN_CHECKS := check-floorplan check-placed check-vt check-reset-x check-scan-shift check-clock-tree \
+  check-liberty check-abutment check-negative check-vt-negative check-reset-x-negative \
+  check-scan-shift-negative check-clock-tree-negative check-liberty-negative check-abutment-negative
+
+.PHONY: signoff
+signoff:
+	$(MAKE) handoff
+	@failed=0; \
+	$(SIGNOFF) run signoff/tadley_pfs.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) $$check SCAN_SHIFT_DB=$(BUILD)/6_final.odb CLOCK_TREE_DB=$(BUILD)/6_final.odb \
+	    CLOCK_TREE_SPEF=$(abspath $(BUILD))/6_final.spef; then echo "PASSED $$check"; \
+	  else echo "FAILED $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	tail -1 $(BUILD)/logs/signoff.log; echo "signoff: $$failed failed"; [ $$failed -eq 0 ]

@@ -475,3 +475,23 @@ Timing margins at SS: the SRAM has a typical view only, derated by 10%, so its
 delivers data by about 525 ps, which leaves the read rotator about 700 ps to its
 register. The correlator loop is one sign select and a 20-bit add, which is the
 shortest loop that cannot be pipelined.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3e8c524`` (the files in ``rtl/``, unchanged
+since). Its netlist at ``HYPOTHESES`` = 32 has 44,108 logic cells and 47,423
+placed cells, and 48% starting utilization gives this outline:
+
+==================  ===============================================
+item                frozen value
+==================  ===============================================
+die                 102.114 x 200.340 um
+core                97.794 x 196.020 um
+core margin         2.16 um on every side
+start utilization   47.85% (cells, taps and banks over the core)
+bank block          x 42.714 to 59.434 um, y 32.976 to 167.376 um
+==================  ===============================================
+
+A later RTL change needs a reason from a report, a review finding or a failing
+test, and is recorded with its run.

@@ -4,13 +4,9 @@ read_sdc $::env(SDC_FILE)
 lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set reports $::env(BUILD_DIR)/reports
-set spef $::env(BUILD_DIR)/5_2_route.spef
 
-proc extract_and_read {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+proc read_parasitics {spef} {
   foreach scene {ss ff} {
     read_spef -corner $scene $spef
   }
@@ -32,7 +28,9 @@ proc violations {label} {
 }
 
 # EXTRACTED TIMING
-extract_and_read $spef
+# The SPEF comes from a session of its own, because extraction drops the router's patches from the database
+# that is routed again here.
+read_parasitics $::env(ECO_SPEF)
 set needed [violations before]
 
 if {$needed} {
@@ -42,9 +40,18 @@ if {$needed} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
 
+  set pin_counts [dict create]
+  foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [llength [$net getITerms]]
+  }
+
   # REPAIR
   global_route -start_incremental
   repair_design
+  # One tie cell drove every asynchronous set pin and synchronizer input, 519 pins at 0.40 ns of slew.
+  # Each load gets a tie cell of its own beside it.
+  repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+  repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
   repair_timing -setup -setup_margin 0 -repair_tns 100
   repair_timing -hold -hold_margin 2
   set_placement_padding -global -left 0 -right 0
@@ -66,6 +73,12 @@ if {$needed} {
       }
     }
   }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [llength [$net getITerms]])} {
+      lappend touched $net
+    }
+  }
   set touched [lsort -unique $touched]
   foreach net $touched {
     set wire [$net getWire]
@@ -79,9 +92,16 @@ if {$needed} {
   # DETAILED ROUTE OF THE CHANGES
   set_thread_count $::env(NUM_CORES)
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
-  extract_and_read $spef
-  violations after
 }
 
 report_design_area
 write_db $::env(STAGE_OUT)
+
+# TIMING AFTER THE ECO
+if {$needed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/5_3_eco.spef
+  read_parasitics $::env(BUILD_DIR)/5_3_eco.spef
+  violations after
+}
