@@ -183,6 +183,11 @@ picture: $(BUILD)/reports/placed.png
 $(BUILD)/reports/placed.png: $(BUILD)/3_2_detail_place.odb scripts/placement_picture.py
 	$(OPENROAD) -python -no_init -exit scripts/placement_picture.py $< $@
 
+.PHONY: layout-picture
+layout-picture: $(BUILD)/reports/layout.png
+$(BUILD)/reports/layout.png: $(BUILD)/6_final.gds scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py $< $@ 500
+
 # SCAN, CLOCK TREE AND ROUTING
 .PHONY: scan-stitch cts grt drt eco fill final gds check-clock-tree
 scan-stitch: $(BUILD)/3_3_scan.odb
