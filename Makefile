@@ -224,8 +224,14 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tc
 $(BUILD)/5_4_fill.odb: $(BUILD)/5_3_eco.odb flow/fill.tcl $(STAGE_COMMON)
 	$(call openroad_stage,fill,$<,$@)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_4_fill.odb flow/final.tcl $(SDC_FILE) $(STAGE_CORNERS)
-	$(call openroad_stage,final,$<,$@)
+$(BUILD)/5_5_names.odb: $(BUILD)/5_4_fill.odb flow/names.tcl $(STAGE_COMMON)
+	$(call openroad_stage,names,$<,$@)
+
+$(BUILD)/5_5_names.spef: $(BUILD)/5_5_names.odb flow/extract.tcl $(STAGE_COMMON)
+	$(call openroad_stage,extract,$<,$@)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_5_names.odb $(BUILD)/5_5_names.spef flow/final.tcl $(SDC_FILE) $(STAGE_CORNERS)
+	FINAL_SPEF=$(abspath $(BUILD))/5_5_names.spef $(call openroad_stage,final,$<,$@)
 
 # The final stage writes these beside its database.
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.lef: $(BUILD)/6_final.odb

@@ -84,3 +84,18 @@ static IR drop. The 2% limit per rail is the block's own, and drops in the chip
 grid above M7 come on top of it. The SRAM Liberty gives about 5.5 mW a bank at
 1 GHz, above the 4 mW that the chip budget assumes, so the block's current is an
 upper bound.
+
+Views
+-----
+
+``make handoff`` collects the GDS, the LEF abstract, Liberty views at SS, TT
+and FF, the netlist, the SPEF and the two SDCs. Each Liberty view is written
+with one corner loaded and without the clock port's driving cell, and agrees
+with the block's extracted timing within 5 ps on every port arc.
+
+* A view has one clock-to-output table, built from the late arrival. The
+  block's early clock-to-output is up to 26 ps (SS), 17 ps (TT) and 13 ps (FF)
+  lower, so hold at the top read from the views is optimistic by that much.
+  The cascade hold budget between copies must allow for it.
+* Every top-level pin is drawn metal on its layer in the GDS, and the cascade
+  pins of two abutted copies meet edge to edge on M5.

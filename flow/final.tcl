@@ -3,6 +3,36 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set out [file rootname $::env(STAGE_OUT)]
 
+# HOLD ON SCAN LINKS
+# A scan link runs from one flip-flop's output straight to the next one's scan input, so hold at FF has no
+# margin where the capture clock is late. A launching flip-flop of such a link that misses hold takes the RVT
+# flavour if its setup slack at SS allows, which needs no new wires. The SPEF comes from a session of its own.
+foreach scene {ss ff} {
+  read_spef -corner $scene $::env(FINAL_SPEF)
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set scan_in [get_pins [$inst getName]/SI]
+  if {[get_property $scan_in slack_min] >= 1.0} {
+    continue
+  }
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $scan_in] -filter "direction == output"] 0]
+  set launch [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set master [[$launch getMaster] getName]
+  if {![string match SDFH*_L $master] || [get_property $driver slack_max] < 30.0} {
+    puts "FINAL scan link into [$inst getName] misses hold and is left alone"
+    continue
+  }
+  regsub {_L$} $master _R slower
+  $launch swapMaster [$db findMaster $slower]
+  incr swapped
+  puts "FINAL [$launch getName] to RVT for hold at [$inst getName]/SI"
+}
+puts "FINAL scan link flip-flops swapped to RVT $swapped"
+
 # VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $::env(STAGE_OUT)

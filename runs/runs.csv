@@ -13,3 +13,5 @@ r09_routing,drt,,,,,18254,,
 r10_shadow_gates,detail_place,38.0,0.0,29.4,,,9286,47423
 r10_shadow_gates,cts,15.5,0.0,1.6,,,9922,
 r11_clock_trunk,cts,13.4,0.0,2.4,,,,
+r12_route_eco,final,10.6,0.0,0.8,0,0,,
+r13_signoff,signoff,15.4,0.0,0.8,,0,7545,53855
