@@ -18,7 +18,7 @@ reset, and the worst placed paths still started at single flip-flops that fed al
 
 The testbench passes all 11 runs, and the reset check passes. This run was made
 in a separate build folder on the same scripts (``make place timing
-BUILD=build/lead/flow``).
+BUILD=...``).
 
 Results
 -------

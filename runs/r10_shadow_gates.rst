@@ -9,7 +9,7 @@ and insertion reached 519 ps.
 The shadow bank now has one gate for each group of four correlators (eight
 gates of 160 flip-flops) and a small gate for the dwell record. The testbench
 passes all 11 runs unchanged. The run was made in a separate build folder
-(``make place scan-stitch cts BUILD=build/lead/flow2``) on the scripts of this
+(``make place scan-stitch cts BUILD=...``) on the scripts of this
 commit.
 
 ::

@@ -4,8 +4,8 @@ r12 detailed route, ECO and GDS
 Two changes made detailed routing converge where r09 had stopped with 18,254
 markers after its first pass. Global route now runs ``pin_access`` first, so
 that it plans to the access points that the detailed router uses, and the
-routing stages run on a pinned 12 threads. A rehearsal on the r10 tree
-(``build/lead/pipe``) routed to zero markers in six passes and 63 minutes, at
+routing stages run on a pinned 12 threads. A rehearsal on the r10 tree,
+in a separate build folder, routed to zero markers in six passes and 63 minutes, at
 21 GB peak.
 
 The run of record is ``make gds`` in ``build/flow`` on the frozen RTL and the
