@@ -348,6 +348,7 @@ handoff: $(BUILD)/6_final.gds views
 # SIGN-OFF
 # Every level from a clean checkout to the GDS, then the sign-off run and the project's own checks on the
 # final database. It runs outside CI. Every step runs even after a failure, and the target fails if any did.
+# The sign-off run records its figures in runs/signoff.csv.
 OWN_CHECKS := check-floorplan check-placed check-vt check-reset-x check-scan-shift check-clock-tree \
   check-liberty check-abutment check-negative check-vt-negative check-reset-x-negative \
   check-scan-shift-negative check-clock-tree-negative check-liberty-negative check-abutment-negative
@@ -356,7 +357,7 @@ OWN_CHECKS := check-floorplan check-placed check-vt check-reset-x check-scan-shi
 signoff:
 	$(MAKE) handoff
 	@failed=0; \
-	$(SIGNOFF) run signoff/tadley_pfs.toml -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log; \
+	$(SIGNOFF) run signoff/tadley_pfs.toml -D build=$(BUILD) --record -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed=$$((failed + 1)); \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) $$check SCAN_SHIFT_DB=$(BUILD)/6_final.odb CLOCK_TREE_DB=$(BUILD)/6_final.odb \
