@@ -189,13 +189,15 @@ $(BUILD)/reports/layout.png: $(BUILD)/6_final.gds scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py $< $@ 500
 
 # SCAN, CLOCK TREE AND ROUTING
-.PHONY: scan-stitch cts grt drt eco fill final gds check-clock-tree
+.PHONY: scan-stitch cts grt drt eco names clock-eco fill final gds check-clock-tree
 scan-stitch: $(BUILD)/3_3_scan.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 drt: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
-fill: $(BUILD)/5_4_fill.odb
+names: $(BUILD)/5_4_names.odb
+clock-eco: $(BUILD)/5_5_clock.odb
+fill: $(BUILD)/5_6_fill.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -221,17 +223,26 @@ $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb flow/extract.tcl $(STAGE_COMMON)
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl $(SDC_FILE) $(STAGE_CORNERS)
 	ECO_SPEF=$(abspath $(BUILD))/5_2_route.spef $(call openroad_stage,eco,$<,$@,$(ROUTE_CORES))
 
-$(BUILD)/5_4_fill.odb: $(BUILD)/5_3_eco.odb flow/fill.tcl $(STAGE_COMMON)
-	$(call openroad_stage,fill,$<,$@)
-
-$(BUILD)/5_5_names.odb: $(BUILD)/5_4_fill.odb flow/names.tcl $(STAGE_COMMON)
+# Net names come before the clock ECO, because a SPEF reader cannot attach a net that shares its name with an
+# instance, and the tree's feed nets did. The clock insertion ECO judges the window on an extraction made in a
+# session of its own.
+$(BUILD)/5_4_names.odb: $(BUILD)/5_3_eco.odb flow/names.tcl $(STAGE_COMMON)
 	$(call openroad_stage,names,$<,$@)
 
-$(BUILD)/5_5_names.spef: $(BUILD)/5_5_names.odb flow/extract.tcl $(STAGE_COMMON)
+$(BUILD)/5_4_names.spef: $(BUILD)/5_4_names.odb flow/extract.tcl $(STAGE_COMMON)
 	$(call openroad_stage,extract,$<,$@)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_5_names.odb $(BUILD)/5_5_names.spef flow/final.tcl $(SDC_FILE) $(STAGE_CORNERS)
-	FINAL_SPEF=$(abspath $(BUILD))/5_5_names.spef $(call openroad_stage,final,$<,$@)
+$(BUILD)/5_5_clock.odb: $(BUILD)/5_4_names.odb $(BUILD)/5_4_names.spef flow/clock_eco.tcl $(SDC_FILE) $(STAGE_CORNERS)
+	CLOCK_SPEF=$(abspath $(BUILD))/5_4_names.spef $(call openroad_stage,clock_eco,$<,$@,$(ROUTE_CORES))
+
+$(BUILD)/5_6_fill.odb: $(BUILD)/5_5_clock.odb flow/fill.tcl $(STAGE_COMMON)
+	$(call openroad_stage,fill,$<,$@)
+
+$(BUILD)/5_6_fill.spef: $(BUILD)/5_6_fill.odb flow/extract.tcl $(STAGE_COMMON)
+	$(call openroad_stage,extract,$<,$@)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_6_fill.odb $(BUILD)/5_6_fill.spef flow/final.tcl $(SDC_FILE) $(STAGE_CORNERS)
+	FINAL_SPEF=$(abspath $(BUILD))/5_6_fill.spef $(call openroad_stage,final,$<,$@)
 
 # The final stage writes these beside its database.
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.lef: $(BUILD)/6_final.odb
