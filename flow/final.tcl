@@ -6,7 +6,8 @@ set out [file rootname $::env(STAGE_OUT)]
 # HOLD ON SCAN LINKS
 # A scan link runs from one flip-flop's output straight to the next one's scan input, so hold at FF has no
 # margin where the capture clock is late. A launching flip-flop of such a link that misses hold takes the RVT
-# flavour if its setup slack at SS allows, which needs no new wires. The SPEF comes from a session of its own.
+# flavour if its setup slack at SS allows, which needs no new wires, also where a hold buffer sits between the
+# two. The SPEF comes from a session of its own.
 foreach scene {ss ff} {
   read_spef -corner $scene $::env(FINAL_SPEF)
 }
@@ -20,6 +21,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set driver [lindex [get_pins -of_objects [get_nets -of_objects $scan_in] -filter "direction == output"] 0]
+  # A hold buffer of the ECO may sit on the link already. The flip-flop ahead of it is then the one to swap.
+  set cell [get_cells -of_objects $driver]
+  if {[string match BUF* [get_property $cell ref_name]]} {
+    set buffer_in [get_pins -of_objects $cell -filter "direction == input"]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $buffer_in] -filter "direction == output"] 0]
+  }
   set launch [sta::sta_to_db_inst [get_cells -of_objects $driver]]
   set master [[$launch getMaster] getName]
   if {![string match SDFH*_L $master] || [get_property $driver slack_max] < 30.0} {
