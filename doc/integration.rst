@@ -94,7 +94,7 @@ with one corner loaded and without the clock port's driving cell, and agrees
 with the block's extracted timing within 5 ps on every port arc.
 
 * A view has one clock-to-output table, built from the late arrival. The
-  block's early clock-to-output is up to 26 ps (SS), 17 ps (TT) and 13 ps (FF)
+  block's early clock-to-output is up to 27 ps (SS), 19 ps (TT) and 14 ps (FF)
   lower, so hold at the top read from the views is optimistic by that much.
   The cascade hold budget between copies must allow for it.
 * Every top-level pin is drawn metal on its layer in the GDS, and the cascade

@@ -15,3 +15,5 @@ r10_shadow_gates,cts,15.5,0.0,1.6,,,9922,
 r11_clock_trunk,cts,13.4,0.0,2.4,,,,
 r12_route_eco,final,10.6,0.0,0.8,0,0,,
 r13_signoff,signoff,15.4,0.0,0.8,,0,7545,53855
+r14_make_signoff,signoff,15.4,0.0,0.8,,0,7545,53855
+r15_clock_eco,signoff,14.4,0.0,1.0,,0,7546,53856
