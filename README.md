@@ -41,7 +41,8 @@ stages and everything after them were then run in `build/flow` on the same
 ECO database, with the sign-off run and every own check (run r15, on the flow
 scripts of commit `a22c268`); `make signoff` has not been rerun in one piece
 on that commit. The function figures come from `signoff` on the frozen RTL,
-and `make test` passed in a clean clone in about 16 minutes. Runs r01 to r13
+and `make test` passed in a clean clone of `a22c268` with an empty HOME in
+about 16 minutes; later commits touch only this file, `doc/` and `runs/`. Runs r01 to r13
 hold the earlier figures (placement, Vt share, start utilization, tree,
 routing) of the same RTL, with short report excerpts in `runs/excerpts/`.
 
