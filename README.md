@@ -34,7 +34,7 @@ need a reason from a report, a review finding or a failing test.
 
 `make signoff` ran in one piece from a clean clone of commit `9bc6846` in 233
 minutes (run r14): `SIGNOFF PASS`, with the clock tree check its one failure
-(266.7 to 322.4 ps against the 280 ps floor). The next commit added the
+(266.7 to 322.4 ps against the 280 ps floor). Later commits added the
 clock insertion ECO on the routed database (`flow/clock_eco.tcl`), which put
 one buffer ahead of the whole tree, and a hold fix in the final stage. Those
 stages and everything after them were then run in `build/flow` on the same
@@ -42,7 +42,8 @@ ECO database, with the sign-off run and every own check (run r15, on the flow
 scripts of commit `a22c268`); `make signoff` has not been rerun in one piece
 on that commit. The function figures come from `signoff` on the frozen RTL,
 and `make test` passed in a clean clone of `a22c268` with an empty HOME in
-about 16 minutes; later commits touch only this file, `doc/` and `runs/`. Runs r01 to r13
+about 16 minutes; later commits touch only this file, `doc/`, `runs/` and
+`signoff/pending`. Runs r01 to r13
 hold the earlier figures (placement, Vt share, start utilization, tree,
 routing) of the same RTL, with short report excerpts in `runs/excerpts/`.
 
