@@ -7,7 +7,7 @@ STA ?= sta
 TCLSH ?= tclsh
 
 VIEWS_SDC := $(VIEWS_DIR)/tadley_pfs_views.sdc
-VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tadley_pfs_$(corner).lib)
+VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(foreach side,late early,$(VIEWS_DIR)/tadley_pfs_$(corner)_$(side).lib))
 VIEWS_CHECK := $(VIEWS_DIR)/check
 VIEWS_ARCS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/block_$(corner).arcs)
 VIEWS_NEGATIVE := $(VIEWS_DIR)/negative
@@ -26,9 +26,11 @@ $(VIEWS_SDC): $(SDC_FILE) | $(VIEWS_DIR)/logs
 	if grep -v '^#' $@.new | grep -q set_driving_cell; then echo "set_driving_cell left in $@"; exit 1; fi
 	mv $@.new $@
 
-$(VIEWS_DIR)/tadley_pfs_%.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_SDC) scripts/write_liberty.tcl
-	VIEWS_CORNER=$* VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) \
-	  VIEWS_SDC=$(abspath $(VIEWS_SDC)) VIEWS_LIB=$(abspath $@) \
+# One openroad run per corner, with only that corner loaded, writes the late and the early view.
+$(VIEWS_DIR)/tadley_pfs_%_late.lib $(VIEWS_DIR)/tadley_pfs_%_early.lib: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_SDC) \
+    scripts/write_liberty.tcl
+	VIEWS_CORNER=$* VIEWS_DB=$(abspath $(VIEWS_DB)) VIEWS_SPEF=$(abspath $(VIEWS_SPEF)) VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
+	  VIEWS_LATE=$(abspath $(VIEWS_DIR))/tadley_pfs_$*_late.lib VIEWS_EARLY=$(abspath $(VIEWS_DIR))/tadley_pfs_$*_early.lib \
 	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(VIEWS_DIR)/logs/write_liberty_$*.log \
 	  scripts/write_liberty.tcl
 
@@ -39,36 +41,66 @@ $(VIEWS_CHECK)/block_%.arcs: $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_SDC) scripts/chec
 	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(VIEWS_CHECK)/block_$*.log \
 	  scripts/check_liberty.tcl || { echo "CHECK LIBERTY FAIL: no block timing at $*"; exit 1; }
 
-# Each corner's view is timed alone with sta and compared, then every corner must have passed.
+# A run times the late and early view of a corner as a pair, or one of them alone when the other is left
+# empty. Arguments: corner, output name, late view, early view.
 define check_view
-	CHECK_STEP=view VIEWS_CORNER=$(1) VIEWS_SDC=$(VIEWS_SDC) CHECK_VIEW=$(2) CHECK_ARCS=$(VIEWS_CHECK)/block_$(1).arcs \
-	  CHECK_OUT=$(3) $(STA) -no_init -exit scripts/check_liberty.tcl > $(3).log 2>&1
+	CHECK_STEP=view VIEWS_CORNER=$(1) VIEWS_SDC=$(VIEWS_SDC) CHECK_ARCS=$(VIEWS_CHECK)/block_$(1).arcs \
+	  CHECK_LATE=$(3) CHECK_EARLY=$(4) CHECK_OUT=$(2) $(STA) -no_init -exit scripts/check_liberty.tcl > $(2).log 2>&1
 endef
+
+# Every corner is timed as a pair, read the way an integrator reads it, and then each view alone, which
+# also compares the setup arcs of the early view and the hold arcs of the late view. Every run must pass.
+VIEWS_RUNS := $(foreach corner,$(VIEWS_CORNERS),$(foreach run,pair late early,$(VIEWS_CHECK)/$(corner)_$(run)))
 
 check-liberty: $(VIEWS_LIBS) $(VIEWS_ARCS) $(VIEWS_SDC)
 	rm -f $(VIEWS_CHECK)/*.result
 	for corner in $(VIEWS_CORNERS); do \
-	  $(call check_view,$$corner,$(VIEWS_DIR)/tadley_pfs_$$corner.lib,$(VIEWS_CHECK)/$$corner); \
+	  late=$(VIEWS_DIR)/tadley_pfs_$${corner}_late.lib; early=$(VIEWS_DIR)/tadley_pfs_$${corner}_early.lib; \
+	  $(call check_view,$$corner,$(VIEWS_CHECK)/$${corner}_pair,$$late,$$early); \
+	  $(call check_view,$$corner,$(VIEWS_CHECK)/$${corner}_late,$$late,); \
+	  $(call check_view,$$corner,$(VIEWS_CHECK)/$${corner}_early,,$$early); \
 	done; \
-	CHECK_STEP=summary CHECK_RESULTS="$(VIEWS_CORNERS:%=$(VIEWS_CHECK)/%.result)" \
+	CHECK_STEP=summary CHECK_RESULTS="$(VIEWS_RUNS:%=%.result)" \
 	  $(TCLSH) scripts/check_liberty.tcl | tee $(VIEWS_CHECK)/summary.txt; test $${PIPESTATUS[0]} -eq 0
 
-# The check must fail on the FF view against SS timing, and on the SS view with one hold figure
-# raised by 10 ps. Both reuse the SS block timing of check-liberty.
-check-liberty-negative: $(VIEWS_DIR)/tadley_pfs_ss.lib $(VIEWS_DIR)/tadley_pfs_ff.lib $(VIEWS_CHECK)/block_ss.arcs \
-    $(VIEWS_SDC) tests/liberty/perturb_view.tcl | $(VIEWS_NEGATIVE)
+# NEGATIVE CASES
+# The check must fail on the FF pair against SS timing, on the SS early view with one hold figure or one
+# clock-to-output raised by 10 ps, and on the SS late view read as the early view, which puts the late
+# clock-to-output on hold paths. Each is timed as a pair against the SS block timing of check-liberty.
+define expect_failure
+	if CHECK_STEP=summary CHECK_RESULTS=$(VIEWS_NEGATIVE)/$(1).result $(TCLSH) scripts/check_liberty.tcl \
+	  > $(VIEWS_NEGATIVE)/$(1).txt; then echo "check-liberty passed $(2)"; exit 1; fi
+	grep "CHECK LIBERTY FAIL" $(VIEWS_NEGATIVE)/$(1).txt
+endef
+
+VIEWS_SS_LATE := $(VIEWS_DIR)/tadley_pfs_ss_late.lib
+VIEWS_SS_EARLY := $(VIEWS_DIR)/tadley_pfs_ss_early.lib
+VIEWS_FF := $(VIEWS_DIR)/tadley_pfs_ff_late.lib $(VIEWS_DIR)/tadley_pfs_ff_early.lib
+VIEWS_BAD_HOLD := $(VIEWS_NEGATIVE)/tadley_pfs_ss_early_hold.lib
+VIEWS_BAD_OUTPUT := $(VIEWS_NEGATIVE)/tadley_pfs_ss_early_output.lib
+VIEWS_BAD_EARLY := $(VIEWS_NEGATIVE)/tadley_pfs_ss_early_from_late.lib
+
+check-liberty-negative: $(VIEWS_SS_LATE) $(VIEWS_SS_EARLY) $(VIEWS_FF) $(VIEWS_CHECK)/block_ss.arcs $(VIEWS_SDC) \
+    tests/liberty/perturb_view.tcl | $(VIEWS_NEGATIVE)
 	rm -f $(VIEWS_NEGATIVE)/*.result
-	$(call check_view,ss,$(VIEWS_DIR)/tadley_pfs_ff.lib,$(VIEWS_NEGATIVE)/ff_view_at_ss) || true
-	if CHECK_STEP=summary CHECK_RESULTS=$(VIEWS_NEGATIVE)/ff_view_at_ss.result $(TCLSH) scripts/check_liberty.tcl \
-	  > $(VIEWS_NEGATIVE)/ff_view_at_ss.txt; then \
-	  echo "check-liberty passed the FF view against SS timing"; exit 1; fi
-	grep -A3 "LIBERTY SS FAIL" $(VIEWS_NEGATIVE)/ff_view_at_ss.txt
-	grep "CHECK LIBERTY FAIL" $(VIEWS_NEGATIVE)/ff_view_at_ss.txt
-	$(TCLSH) tests/liberty/perturb_view.tcl $(VIEWS_DIR)/tadley_pfs_ss.lib $(VIEWS_NEGATIVE)/tadley_pfs_ss_hold.lib
-	$(call check_view,ss,$(VIEWS_NEGATIVE)/tadley_pfs_ss_hold.lib,$(VIEWS_NEGATIVE)/ss_hold) || true
-	if CHECK_STEP=summary CHECK_RESULTS=$(VIEWS_NEGATIVE)/ss_hold.result $(TCLSH) scripts/check_liberty.tcl \
-	  > $(VIEWS_NEGATIVE)/ss_hold.txt; then \
-	  echo "check-liberty passed a view with one hold figure raised by 10 ps"; exit 1; fi
+	$(call check_view,ss,$(VIEWS_NEGATIVE)/ff_views_at_ss,$(word 1,$(VIEWS_FF)),$(word 2,$(VIEWS_FF))) || true
+	$(call expect_failure,ff_views_at_ss,the FF views against SS timing)
+	grep -A3 "LIBERTY SS FAIL" $(VIEWS_NEGATIVE)/ff_views_at_ss.txt
+
+	$(TCLSH) tests/liberty/perturb_view.tcl hold $(VIEWS_SS_EARLY) $(VIEWS_BAD_HOLD)
+	$(call check_view,ss,$(VIEWS_NEGATIVE)/ss_hold,$(VIEWS_SS_LATE),$(VIEWS_BAD_HOLD)) || true
+	$(call expect_failure,ss_hold,an early view with one hold figure raised by 10 ps)
 	grep "LIBERTY SS FAIL: .*, 1 over 5.0 ps, 0 missing" $(VIEWS_NEGATIVE)/ss_hold.txt
 	grep "ps: hold smp_in_valid rise, clk rise" $(VIEWS_NEGATIVE)/ss_hold.txt
-	grep "CHECK LIBERTY FAIL" $(VIEWS_NEGATIVE)/ss_hold.txt
+
+	$(TCLSH) tests/liberty/perturb_view.tcl clock_to_output $(VIEWS_SS_EARLY) $(VIEWS_BAD_OUTPUT)
+	$(call check_view,ss,$(VIEWS_NEGATIVE)/ss_output,$(VIEWS_SS_LATE),$(VIEWS_BAD_OUTPUT)) || true
+	$(call expect_failure,ss_output,an early view with one clock-to-output raised by 10 ps)
+	grep "LIBERTY SS FAIL: .*, 1 over 5.0 ps, 0 missing" $(VIEWS_NEGATIVE)/ss_output.txt
+	grep "ps: early clock-to-output casc_sum_out_valid rise, clk rise" $(VIEWS_NEGATIVE)/ss_output.txt
+
+	$(TCLSH) tests/liberty/perturb_view.tcl late_clock_to_output $(VIEWS_SS_LATE) $(VIEWS_BAD_EARLY)
+	$(call check_view,ss,$(VIEWS_NEGATIVE)/ss_late_as_early,$(VIEWS_SS_LATE),$(VIEWS_BAD_EARLY)) || true
+	$(call expect_failure,ss_late_as_early,the late view read as the early view)
+	grep "LIBERTY SS FAIL: .*worst early difference [0-9.]* ps (early clock-to-output casc_sum_out_valid" \
+	  $(VIEWS_NEGATIVE)/ss_late_as_early.txt

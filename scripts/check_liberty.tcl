@@ -200,7 +200,7 @@ proc read_block_arcs {file} {
 
 proc arc_label {key} {
   lassign $key kind port clock clock_edge data_edge
-  set kind [dict get {setup setup hold hold clock_to_output_late "clock-to-output" clock_to_output_early
+  set kind [dict get {setup setup hold hold clock_to_output_late "late clock-to-output" clock_to_output_early
     "early clock-to-output"} $kind]
   return "$kind $port $data_edge, $clock $clock_edge"
 }
@@ -284,16 +284,64 @@ if {$step eq "block"} {
 }
 
 # VIEW STEP
-# The view is timed alone under the same constraints. Its clocks are propagated as at a routed top level,
+# The views are timed alone under the same constraints. Their clocks are propagated as at a routed top level,
 # since on an ideal clock OpenSTA also takes the view's clock tree path off every check.
+# A pair is read as an integrator reads it, the late view with -max and the early view with -min, and every
+# arc is compared. A view read alone gives its one clock-to-output figure on early and late paths, so only
+# the figure of its own side is compared, with its setup and hold checks.
 if {$step eq "view"} {
   set corner [string toupper $::env(VIEWS_CORNER)]
-  set view $::env(CHECK_VIEW)
   set out $::env(CHECK_OUT)
   file delete $out.result
   set block [read_block_arcs $::env(CHECK_ARCS)]
 
-  read_liberty $view
+  set views [dict create]
+  foreach side {late early} {
+    set variable CHECK_[string toupper $side]
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      dict set views $side $::env($variable)
+    }
+  }
+  switch -- [lsort [dict keys $views]] {
+    {early late} {
+      set kinds {setup hold clock_to_output_late clock_to_output_early}
+      set title "[file tail [dict get $views late]] -max with [file tail [dict get $views early]] -min"
+    }
+    late {
+      set kinds {setup hold clock_to_output_late}
+      set title "[file tail [dict get $views late]] alone"
+    }
+    early {
+      set kinds {setup hold clock_to_output_early}
+      set title "[file tail [dict get $views early]] alone"
+    }
+    default {
+      error "CHECK_LATE or CHECK_EARLY must name a view"
+    }
+  }
+
+  # views
+  set cells [dict create]
+  set libraries {}
+  dict for {side view} $views {
+    set handle [open $view]
+    set head [read $handle 4096]
+    close $handle
+    if {![regexp {library\s*\(\s*"?([^\s")]+)"?\s*\)} $head -> library]} {
+      error "$view has no library name"
+    }
+    if {$library in $libraries} {
+      error "both views are library $library"
+    }
+    lappend libraries $library
+    if {[dict size $views] == 2} {
+      read_liberty -[dict get {late max early min} $side] $view
+    } else {
+      read_liberty $view
+    }
+    dict set cells $side [get_lib_cells $library/tadley_pfs]
+  }
+
   read_verilog [file rootname $::env(CHECK_ARCS)].v
   link_design tadley_pfs_wrapper
   set ::clock_tree_built 1
@@ -302,7 +350,7 @@ if {$step eq "view"} {
   set inputs [data_inputs]
   lassign [measure_arcs $inputs [all_outputs] 16] arcs through
 
-  # arc types the view holds
+  # arc types the views hold
   set clock_of [dict create]
   foreach clock [all_clocks] {
     foreach pin [$clock sources] {
@@ -312,25 +360,27 @@ if {$step eq "view"} {
   set failures {}
   set not_compared {}
   set view_arcs {}
-  set cell [lindex [get_lib_cells */tadley_pfs] 0]
-  foreach arc_set [$cell timing_arc_sets] {
-    # A clock tree path arc has no from port, and its full_name crashes OpenSTA.
-    set role [$arc_set role]
-    set from [$arc_set from]
-    set to [[$arc_set to] name]
-    if {[string match "* clock tree path" $role]} {
-      lappend not_compared "$role at $to"
-      continue
+  dict for {side cell} $cells {
+    foreach arc_set [$cell timing_arc_sets] {
+      # A clock tree path arc has no from port, and its full_name crashes OpenSTA.
+      set role [$arc_set role]
+      set from [$arc_set from]
+      set to [[$arc_set to] name]
+      if {[string match "* clock tree path" $role]} {
+        lappend not_compared "$role at $to"
+        continue
+      }
+      set kind [expr {[dict exists {setup 1 hold 1 "Reg Clk to Q" 1} $role] ? $role : ""}]
+      if {$kind eq "" || $from eq "NULL" || ![dict exists $clock_of [$from name]]} {
+        lappend failures "not compared: $role [expr {$from eq "NULL" ? "at" : "from [$from name] to"}] $to\
+          in the $side view"
+        continue
+      }
+      if {$kind eq "Reg Clk to Q"} {
+        set kind clock_to_output_$side
+      }
+      lappend view_arcs [list $kind $to [dict get $clock_of [$from name]]]
     }
-    set kind [expr {[dict exists {setup 1 hold 1 "Reg Clk to Q" 1} $role] ? $role : ""}]
-    if {$kind eq "" || $from eq "NULL" || ![dict exists $clock_of [$from name]]} {
-      lappend failures "not compared: $role [expr {$from eq "NULL" ? "at" : "from [$from name] to"}] $to"
-      continue
-    }
-    if {$kind eq "Reg Clk to Q"} {
-      set kind clock_to_output_late
-    }
-    lappend view_arcs [list $kind $to [dict get $clock_of [$from name]]]
   }
   foreach pair [concat [dict get $block through] $through] {
     lappend failures "not compared: combinational path [lindex $pair 0] -> [lindex $pair 1]"
@@ -339,12 +389,12 @@ if {$step eq "view"} {
   # comparison
   set block_arcs [dict get $block arcs]
   set compared {}
-  set worst_key ""
-  set worst 0.0
+  set worst [dict create]
   set over 0
   set missing 0
   foreach key [lsort -unique [concat [dict keys $block_arcs] [dict keys $arcs]]] {
-    if {[lindex $key 0] eq "clock_to_output_early"} {
+    set kind [lindex $key 0]
+    if {$kind ni $kinds} {
       continue
     }
     if {![dict exists $arcs $key]} {
@@ -363,9 +413,9 @@ if {$step eq "view"} {
       lappend failures [format "%.2f ps: %s" $difference [arc_label $key]]
       incr over
     }
-    if {$worst_key eq "" || abs($difference) > abs($worst)} {
-      set worst $difference
-      set worst_key $key
+    set side [dict get {setup late clock_to_output_late late hold early clock_to_output_early early} $kind]
+    if {![dict exists $worst $side] || abs($difference) > abs([lindex [dict get $worst $side] 0])} {
+      dict set worst $side [list $difference $key]
     }
   }
 
@@ -395,30 +445,19 @@ if {$step eq "view"} {
     lappend failures "no arc compared"
   }
 
-  # The view has one clock-to-output table, which the top uses early and late. write_timing_model fills it
-  # with the late figure, so the early figure of the block is reported against it but does not fail.
-  set early {}
-  dict for {key value} $block_arcs {
-    set late_key [lreplace $key 0 0 clock_to_output_late]
-    if {[lindex $key 0] eq "clock_to_output_early" && [dict exists $arcs $late_key]} {
-      lappend early [list $key [dict get $arcs $late_key] $value [expr {[dict get $arcs $late_key] - $value}]]
-    }
-  }
-  set early [lsort -real -decreasing -index 3 $early]
-  lassign [lindex $early 0] early_key - - early_worst
-
   set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-  set summary [format "LIBERTY %s %s: %d arcs compared, %d over %.1f ps, %d missing, worst difference %.2f ps (%s)" \
-    $corner $verdict [llength $compared] $over $tolerance $missing $worst \
-    [expr {$worst_key eq "" ? "none" : [arc_label $worst_key]}]]
-  if {$early_key ne ""} {
-    append summary [format "; view minus early clock-to-output up to %.2f ps (%s)" $early_worst \
-      [lindex $early_key 1]]
+  set summary [format "LIBERTY %s %s: %s, %d arcs compared, %d over %.1f ps, %d missing" \
+    $corner $verdict $title [llength $compared] $over $tolerance $missing]
+  foreach side {late early} {
+    if {[dict exists $worst $side]} {
+      lassign [dict get $worst $side] difference key
+      append summary [format ", worst %s difference %.2f ps (%s)" $side $difference [arc_label $key]]
+    }
   }
 
   # report
   set handle [open $out.rpt w]
-  puts $handle "Liberty view [file tail $view] against the block timing in [file tail $::env(CHECK_ARCS)]"
+  puts $handle "Liberty views, $title, against the block timing in [file tail $::env(CHECK_ARCS)]"
   puts $handle "Generated by scripts/check_liberty.tcl. Figures in ps, difference is view minus block."
   set loads [lsort -unique [lmap port [all_outputs] {format %.2f [expr {[sta::port_ext_pin_cap $port max] * 1e15}]}]]
   puts $handle "Port loads and input transitions of [file tail $::env(VIEWS_SDC)] on both sides, output load\
@@ -434,16 +473,18 @@ if {$step eq "view"} {
   foreach line $not_compared {
     puts $handle "  $line (insertion delay, used by OpenSTA only on an ideal clock at the top)"
   }
+  foreach {kind label} {clock_to_output_late late clock_to_output_early early} {
+    if {$kind ni $kinds} {
+      puts $handle "  $label clock-to-output of every output (a view read alone gives its own figure on both sides)"
+    }
+  }
+  if {[dict size $views] == 2} {
+    puts $handle "  hold arcs of the late view and setup arcs of the early view (unused in a pair, compared with\
+      each view alone)"
+  }
   puts $handle "  inputs without a setup or hold arc at the block and in the view: [llength $inputs_without]"
   foreach port $inputs_without {
     puts $handle "    $port"
-  }
-  puts $handle "\nEarly clock-to-output of the block against the view, ten largest gaps"
-  puts $handle [format "  %-24s %-11s %-5s %9s %9s %8s" port clock data view early gap]
-  foreach row [lrange $early 0 9] {
-    lassign $row key view_value block_value gap
-    puts $handle [format "  %-24s %-11s %-5s %9.2f %9.2f %8.2f" [lindex $key 1] "[lindex $key 2] [lindex $key 3]" \
-      [lindex $key 4] $view_value $block_value $gap]
   }
   puts $handle "\nArcs"
   puts $handle [format "  %-21s %-24s %-11s %-5s %9s %9s %8s" kind port clock data view block diff]
@@ -460,7 +501,7 @@ if {$step eq "view"} {
     lappend shown "  [expr {[llength $failures] - 20}] more in [file tail $out].rpt"
   }
   set handle [open $out.result w]
-  puts $handle "# Generated by scripts/check_liberty.tcl for [file tail $view]"
+  puts $handle "# Generated by scripts/check_liberty.tcl for $title"
   puts $handle [join [concat [list $summary] $shown] \n]
   close $handle
   puts [join [concat [list $summary] $shown] \n]
