@@ -3,13 +3,16 @@
 # its pin shape and in drawn metal, nothing else may reach the shared edge, and the DRC deck must find
 # no marker in the pair that two single copies do not already have.
 ABUTMENT_BUILD ?= $(BUILD)/abutment
-ABUTMENT_GDS ?= $(BUILD)/6_final.gds
+
+# The check reads the hand-off GDS as a plain file, the copy that `make handoff` writes.
+ABUTMENT_GDS ?= $(BUILD)/handoff/tadley_pfs.gds
 ABUTMENT_DEF ?= $(BUILD)/6_final.def
 ABUTMENT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 ABUTMENT_DRC_DECK ?= $(PLATFORM_DIR)/drc/asap7.lydrc
 ABUTMENT_THREADS ?= 2
-# The deck runs on a band of 6 um either side of the shared edge, the 5 um window plus margin, since one
-# full copy takes well over an hour. Set 0 for the full pair.
+# The deck runs on a band of 6 um either side of the shared edge, since one full copy takes well over an
+# hour. That is the 5 um window plus 1 um, the longest reach of any rule between two shapes apart from
+# latch-up, which a second copy can only satisfy. Set 0 for the full pair.
 ABUTMENT_DRC_CLIP ?= 6
 ABUTMENT_DRC_TIMEOUT ?= 7200
 ABUTMENT_EDGE_WINDOW ?= 5
