@@ -41,9 +41,12 @@ The flow's deck, `platforms/asap7/drc/asap7.lydrc`, is run from a copy that sets
 the thread count and adds a last line, which must appear in the log to show that
 every rule was reached. One full copy takes well over an hour, so by default the
 deck runs on a band of 6 um either side of the shared edge, across the full die
-width. The band is the 5 um window that we report on plus 1 um, which is more
-than the reach of every rule except latch-up. Latch-up looks for a tap within
-30 um, and a second copy can only add taps, so it cannot add a marker.
+width. The band is the 5 um window that we report on plus 1 um. Between two
+separate shapes no rule of the deck reaches further than 1 um (M8.S.8 and M9.S.8,
+on layers the block does not draw) except latch-up, which looks for a tap within
+30 um. A second copy can only add taps, so latch-up cannot add a marker. The two
+1 mm figures in the deck (ACTIVE.AUX.3 and GATE.AUX.2) work inside one polygon,
+and no active or gate shape crosses the shared edge.
 
 The reference is the same band taken from one copy: its north strip and its south
 strip, cut at the same lines and placed 100 um apart so they cannot interact.
@@ -82,7 +85,7 @@ standard cells, in about 20 s.
 
 | variable | default |
 |---|---|
-| `ABUTMENT_GDS`, `ABUTMENT_DEF` | `$(BUILD)/6_final.gds`, `$(BUILD)/6_final.def` |
+| `ABUTMENT_GDS`, `ABUTMENT_DEF` | `$(BUILD)/handoff/tadley_pfs.gds`, `$(BUILD)/6_final.def` |
 | `ABUTMENT_BUILD` | `$(BUILD)/abutment` |
 | `ABUTMENT_THREADS` | 2, one for each DRC run |
 | `ABUTMENT_DRC_CLIP` | 6 um, 0 for the full pair |
