@@ -55,16 +55,15 @@ STAGE_COMMON := flow/load.tcl
 $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl,\
   $(RTL_FILES) $(HYPOTHESES) $(ASAP7_USE_VT) $(ABC_CLOCK_PERIOD_IN_PS) $(CLOCK_GATE_MIN_FLOPS) $(SYNTH_DONT_USE)))
 $(eval $(call stamp,outline,$(BUILD)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON),\
-  $(START_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_WEST_ORIENT) $(MACRO_EAST_ORIENT) $(MACRO_PIN_HALO) $(MACRO_BACK_HALO) $(MACRO_BLOCK_X)))
+  $(START_UTILIZATION) $(DIE_ASPECT) $(CORE_MARGIN_Y) $(CORE_MARGIN_X_MIN) $(MACRO_WEST_ORIENT) $(MACRO_EAST_ORIENT) $(MACRO_PIN_HALO) $(MACRO_BACK_HALO) $(MACRO_BLOCK_X)))
 $(eval $(call stamp,pins,$(BUILD)/2_1_outline.odb flow/pins.tcl $(STAGE_COMMON),\
   $(PIN_LAYERS_WEST_EAST) $(PIN_LAYER_NORTH_SOUTH)))
 $(eval $(call stamp,taps,$(BUILD)/2_2_pins.odb flow/taps.tcl $(STAGE_COMMON),$(TAP_DISTANCE)))
 $(eval $(call stamp,pdn,$(BUILD)/2_3_taps.odb flow/pdn.tcl $(STAGE_COMMON),$(TOP_SUPPLY_LAYER)))
 $(eval $(call stamp,scan,$(BUILD)/2_4_pdn.odb flow/scan.tcl $(STAGE_COMMON),$(NON_SCAN_FLOPS)))
-$(eval $(call stamp,global_place,$(BUILD)/2_5_scan.odb flow/global_place.tcl $(SDC_FILE) $(STAGE_COMMON),\
-  $(PLACE_DENSITY) $(ROUTING_LAYERS) $(NUM_CORES)))
-$(eval $(call stamp,detail_place,$(BUILD)/3_1_global_place.odb flow/detail_place.tcl $(SDC_FILE) $(STAGE_COMMON),\
-  $(NUM_CORES)))
+$(eval $(call stamp,global_place,$(BUILD)/2_5_scan.odb flow/global_place.tcl flow/fanout_tree.tcl $(SDC_FILE) $(STAGE_COMMON),\
+  $(PLACE_DENSITY) $(ROUTING_LAYERS)))
+$(eval $(call stamp,detail_place,$(BUILD)/3_1_global_place.odb flow/detail_place.tcl $(SDC_FILE) $(STAGE_COMMON),))
 $(eval $(call stamp,timing,$(BUILD)/3_2_detail_place.odb flow/timing.tcl $(SDC_FILE) $(STAGE_COMMON),))
 
 # SYNTHESIS
@@ -164,13 +163,18 @@ test-flow:
 	$(MAKE) check-negative check-vt-negative
 
 # Each own check must fail on a deliberately bad input: a bank column in the wrong
-# orientation for the floorplan check, a cell without supply pins for the placed check.
+# orientation and a 1.96:1 die for the floorplan check, a cell without supply pins for the placed check.
 .PHONY: check-negative
 check-negative: $(BUILD)/3_2_detail_place.odb
 	sed 's/^export MACRO_EAST_ORIENT .*/export MACRO_EAST_ORIENT   = R0/' flow/config.mk > $(BUILD)/bad_orient.mk
 	if $(MAKE) check-floorplan FLOORPLAN_SETTINGS=$(BUILD)/bad_orient.mk > $(BUILD)/logs/negative_floorplan.log 2>&1; then \
 	  echo "check-floorplan passed a wrong bank orientation"; exit 1; fi
 	grep "FAIL settings: MACRO_EAST_ORIENT" $(BUILD)/logs/negative_floorplan.log
+	STAGE_IN=$(abspath $<) STAGE_OUT=$(abspath $(BUILD))/short_die.odb $(OPENROAD) -no_init -exit tests/floorplan/short_die.tcl
+	if $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -python scripts/check_floorplan.py --odb $(BUILD)/short_die.odb \
+	  --start $(BUILD)/2_5_scan.odb --config flow/config.mk > $(BUILD)/logs/negative_die.log 2>&1; then \
+	  echo "check-floorplan passed a 1.96:1 die"; exit 1; fi
+	grep "FAIL die aspect" $(BUILD)/logs/negative_die.log
 	STAGE_IN=$(abspath $<) STAGE_OUT=$(abspath $(BUILD))/bad_supply.odb $(OPENROAD) -no_init -exit flow/break_supply.tcl
 	if STAGE_IN=$(abspath $(BUILD))/bad_supply.odb $(OPENROAD) -no_init -exit -threads $(NUM_CORES) \
 	  flow/check_placed.tcl > $(BUILD)/logs/negative_placed.log 2>&1; then \
@@ -189,15 +193,14 @@ $(BUILD)/reports/layout.png: $(BUILD)/6_final.gds scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py $< $@ 500
 
 # SCAN, CLOCK TREE AND ROUTING
-.PHONY: scan-stitch cts grt drt eco names clock-eco fill final gds check-clock-tree
+.PHONY: scan-stitch cts grt drt eco clock-eco fill final gds check-clock-tree
 scan-stitch: $(BUILD)/3_3_scan.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 drt: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
-names: $(BUILD)/5_4_names.odb
-clock-eco: $(BUILD)/5_5_clock.odb
-fill: $(BUILD)/5_6_fill.odb
+clock-eco: $(BUILD)/5_4_clock.odb
+fill: $(BUILD)/5_5_fill.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -223,26 +226,21 @@ $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb flow/extract.tcl $(STAGE_COMMON)
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl $(SDC_FILE) $(STAGE_CORNERS)
 	ECO_SPEF=$(abspath $(BUILD))/5_2_route.spef $(call openroad_stage,eco,$<,$@,$(ROUTE_CORES))
 
-# Net names come before the clock ECO, because a SPEF reader cannot attach a net that shares its name with an
-# instance, and the tree's feed nets did. The clock insertion ECO judges the window on an extraction made in a
-# session of its own.
-$(BUILD)/5_4_names.odb: $(BUILD)/5_3_eco.odb flow/names.tcl $(STAGE_COMMON)
-	$(call openroad_stage,names,$<,$@)
-
-$(BUILD)/5_4_names.spef: $(BUILD)/5_4_names.odb flow/extract.tcl $(STAGE_COMMON)
+# The clock insertion guard judges the window on an extraction made in a session of its own.
+$(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb flow/extract.tcl $(STAGE_COMMON)
 	$(call openroad_stage,extract,$<,$@)
 
-$(BUILD)/5_5_clock.odb: $(BUILD)/5_4_names.odb $(BUILD)/5_4_names.spef flow/clock_eco.tcl $(SDC_FILE) $(STAGE_CORNERS)
-	CLOCK_SPEF=$(abspath $(BUILD))/5_4_names.spef $(call openroad_stage,clock_eco,$<,$@,$(ROUTE_CORES))
+$(BUILD)/5_4_clock.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/clock_eco.tcl $(SDC_FILE) $(STAGE_CORNERS)
+	CLOCK_SPEF=$(abspath $(BUILD))/5_3_eco.spef $(call openroad_stage,clock_eco,$<,$@,$(ROUTE_CORES))
 
-$(BUILD)/5_6_fill.odb: $(BUILD)/5_5_clock.odb flow/fill.tcl $(STAGE_COMMON)
+$(BUILD)/5_5_fill.odb: $(BUILD)/5_4_clock.odb flow/fill.tcl $(STAGE_COMMON)
 	$(call openroad_stage,fill,$<,$@)
 
-$(BUILD)/5_6_fill.spef: $(BUILD)/5_6_fill.odb flow/extract.tcl $(STAGE_COMMON)
+$(BUILD)/5_5_fill.spef: $(BUILD)/5_5_fill.odb flow/extract.tcl $(STAGE_COMMON)
 	$(call openroad_stage,extract,$<,$@)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_6_fill.odb $(BUILD)/5_6_fill.spef flow/final.tcl $(SDC_FILE) $(STAGE_CORNERS)
-	FINAL_SPEF=$(abspath $(BUILD))/5_6_fill.spef $(call openroad_stage,final,$<,$@)
+$(BUILD)/6_final.odb: $(BUILD)/5_5_fill.odb $(BUILD)/5_5_fill.spef flow/final.tcl $(SDC_FILE) $(STAGE_CORNERS)
+	FINAL_SPEF=$(abspath $(BUILD))/5_5_fill.spef $(call openroad_stage,final,$<,$@)
 
 # The final stage writes these beside its database.
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/6_final.lef: $(BUILD)/6_final.odb
@@ -342,37 +340,32 @@ power-sources: $(BUILD)/2_4_pdn.odb scripts/power_sources.py
 # LIBERTY VIEWS AND ABUTMENT
 include flow/views.mk
 include flow/abutment.mk
+include flow/lef_gds.mk
+include flow/worst_paths.mk
 
-# HAND-OFF VIEWS
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(BUILD)/6_final.gds views
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/6_final.gds $(HANDOFF)/tadley_pfs.gds
-	cp $(BUILD)/6_final.lef $(HANDOFF)/tadley_pfs.lef
-	cp $(BUILD)/6_final.v $(HANDOFF)/tadley_pfs.v
-	cp $(BUILD)/6_final.spef $(HANDOFF)/tadley_pfs.spef
-	cp constraints/tadley_pfs_func.sdc constraints/tadley_pfs_shift.sdc $(HANDOFF)/
-	cp $(BUILD)/views/*.lib $(HANDOFF)/
-	ls -l $(HANDOFF)
+# HAND-OFF PACKAGE
+include flow/handoff.mk
 
 # SIGN-OFF
 # Every level from a clean checkout to the GDS, then the sign-off run and the project's own checks on the
 # final database. It runs outside CI. Every step runs even after a failure, and the target fails if any did.
-# The sign-off run records its figures in runs/signoff.csv.
+# The sign-off run records its figures in runs/signoff.csv, and it runs beside the own checks.
 OWN_CHECKS := check-floorplan check-placed check-vt check-reset-x check-scan-shift check-clock-tree \
-  check-liberty check-abutment check-negative check-vt-negative check-reset-x-negative \
-  check-scan-shift-negative check-clock-tree-negative check-liberty-negative check-abutment-negative
+  check-liberty check-abutment check-lef-gds check-negative check-vt-negative check-reset-x-negative \
+  check-scan-shift-negative check-clock-tree-negative check-liberty-negative check-abutment-negative \
+  check-lef-gds-negative check-handoff-negative
 
 .PHONY: signoff
 signoff:
-	$(MAKE) handoff
-	@failed=0; \
-	$(SIGNOFF) run signoff/tadley_pfs.toml -D build=$(BUILD) --record -j $(SIGNOFF_CORES) 2>&1 | tee $(BUILD)/logs/signoff.log; \
-	[ $${PIPESTATUS[0]} -eq 0 ] || failed=$$((failed + 1)); \
+	$(MAKE) handoff worst-paths
+	@failed=0; rm -f $(BUILD)/logs/signoff.rc; \
+	( $(SIGNOFF) run signoff/tadley_pfs.toml -D build=$(BUILD) --record -j $(SIGNOFF_CORES) > $(BUILD)/logs/signoff.log 2>&1; \
+	  echo $$? > $(BUILD)/logs/signoff.rc ) & \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) $$check SCAN_SHIFT_DB=$(BUILD)/6_final.odb CLOCK_TREE_DB=$(BUILD)/6_final.odb \
 	    CLOCK_TREE_SPEF=$(abspath $(BUILD))/6_final.spef; then echo "PASSED $$check"; \
 	  else echo "FAILED $$check"; failed=$$((failed + 1)); fi; \
 	done; \
+	wait; cat $(BUILD)/logs/signoff.log; \
+	[ "$$(cat $(BUILD)/logs/signoff.rc)" = 0 ] || { echo "FAILED signoff run"; failed=$$((failed + 1)); }; \
 	tail -1 $(BUILD)/logs/signoff.log; echo "signoff: $$failed failed"; [ $$failed -eq 0 ]

@@ -480,17 +480,27 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``3e8c524`` (the files in ``rtl/``, unchanged
-since). Its netlist at ``HYPOTHESES`` = 32 has 44,108 logic cells and 47,423
-placed cells, and 48% starting utilization gives this outline:
+since). Its netlist at ``HYPOTHESES`` = 32, with a tie cell for every constant
+input, has 6,949.2 um2 of cells (scan flip-flops counted at their scan size) and
+2,247.2 um2 of banks, 9,196.4 um2 in all. At 48% starting utilization the core
+needs 19,159 um2.
+
+The die is what the chip places, so the die and not the core is exactly 2:1.
+Its width must be a whole number of sites (0.054 um) and its height a whole
+number of rows (0.27 um), so the width steps by 0.27 um. The north and south
+margins are 2.16 um (an even row count keeps the rails in phase), and the east
+and west margins take what the grid leaves, at least 1.9 um. The smallest die
+that then holds the core is 100.98 um wide (``flow/floorplan.tcl``). One step
+wider (101.25 x 202.50 um) would be 20,503 um2, over the 20,500 um2 goal.
 
 ==================  ===============================================
 item                frozen value
 ==================  ===============================================
-die                 102.114 x 200.340 um
-core                97.794 x 196.020 um
-core margin         2.16 um on every side
-start utilization   47.85% (cells, taps and banks over the core)
-bank block          x 42.714 to 59.434 um, y 32.976 to 167.376 um
+die                 100.980 x 201.960 um (2:1), 20,393.9 um2
+core                96.984 x 197.640 um, 19,167.9 um2
+core margins        1.998 um east and west, 2.160 um north and south
+start utilization   47.98% (cells and banks over the core)
+bank block          x 42.120 to 58.840 um, y 33.792 to 168.192 um
 ==================  ===============================================
 
 A later RTL change needs a reason from a report, a review finding or a failing

@@ -29,8 +29,10 @@ export SYNTH_DONT_USE      = DFFHQx4_ASAP7_75t_*
 
 # FLOORPLAN
 export START_UTILIZATION   = 0.48
-export CORE_ASPECT         = 2.0
-export CORE_MARGIN         = 2.16
+export DIE_ASPECT          = 2.0
+export DIE_AREA_MAX        = 20500
+export CORE_MARGIN_Y       = 2.16
+export CORE_MARGIN_X_MIN   = 1.9
 export MACRO_WEST_ORIENT   = R0
 export MACRO_EAST_ORIENT   = MY
 export MACRO_PIN_HALO      = 4.0

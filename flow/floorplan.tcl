@@ -21,22 +21,36 @@ set cell_area [expr {$cell_area / $dbu / $dbu}]
 set macro_area [expr {$macro_area / $dbu / $dbu}]
 
 # OUTLINE
+# The die is exactly twice as tall as it is wide and lies on the site and row grid, which puts its width
+# on a 0.27 um step. The north and south margins are fixed, and the east and west margins take what the
+# grid leaves. The smallest die whose core holds the cells at the starting utilization is taken.
 set site_width 0.054
 set row_height 0.27
 set core_area [expr {($cell_area + $macro_area) / $::env(START_UTILIZATION)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-# An even row count keeps the M1 and M2 rails on the 0.54 um supply pitch at both edges.
-set core_height [expr {ceil($core_width * $::env(CORE_ASPECT) / (2 * $row_height)) * 2 * $row_height}]
-set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set margin_y $::env(CORE_MARGIN_Y)
+set step [expr {2 * $row_height}]
+set steps [expr {int(ceil(sqrt($core_area / $::env(DIE_ASPECT)) / $row_height))}]
+while 1 {
+  set die_width [expr {$steps * $row_height}]
+  set die_height [expr {$die_width * $::env(DIE_ASPECT)}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+  set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+  # Equal east and west margins need an even count of spare sites.
+  if {round(($die_width - $core_width) / $site_width) % 2} {
+    set core_width [expr {$core_width + $site_width}]
+  }
+  set margin_x [expr {($die_width - $core_width) / 2}]
+  if {$margin_x >= $::env(CORE_MARGIN_X_MIN) - 1e-6} {
+    break
+  }
+  incr steps
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "OUTLINE cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "OUTLINE cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, margins %.3f and %.3f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height $margin_x $margin_y]
 
 # BANK BLOCK
 set banks {}
@@ -54,9 +68,9 @@ set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set block_width [expr {2 * $bank_width}]
 set block_height [expr {4 * $bank_height}]
-set block_x [expr {$margin + $::env(MACRO_BLOCK_X) * $core_width - $block_width / 2}]
+set block_x [expr {$margin_x + $::env(MACRO_BLOCK_X) * $core_width - $block_width / 2}]
 set block_x [expr {round($block_x / $site_width) * $site_width}]
-set block_y [expr {$margin + ($core_height - $block_height) / 2}]
+set block_y [expr {$margin_y + ($core_height - $block_height) / 2}]
 set block_y [expr {round($block_y / $row_height) * $row_height}]
 
 # West column pins face the write rotator, east column pins face the read rotator.

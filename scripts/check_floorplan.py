@@ -120,8 +120,16 @@ def main():
     measured = start_utilization(start)
     result.check(abs(measured - target) <= UTILIZATION_TOLERANCE, "utilization",
                  f"{measured:.4f} at start, target {target} +/- {UTILIZATION_TOLERANCE}")
-    aspect = core.dy() / core.dx()
-    result.check(abs(aspect - float(settings["CORE_ASPECT"])) < 0.02, "aspect", f"core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um")
+    # The die is what the chip places, so its aspect must be exact, to the database unit.
+    aspect = float(settings["DIE_ASPECT"])
+    result.check(die.dy() == round(aspect * die.dx()), "die aspect",
+                 f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, {die.dy() / die.dx():.4f}:1, must be {aspect:g}:1")
+    site = round(0.054 * dbu)
+    row = round(0.27 * dbu)
+    result.check(die.dx() % site == 0 and die.dy() % row == 0, "die grid",
+                 f"die {die.dx()} x {die.dy()} dbu on a {site} x {row} dbu grid")
+    result.check(die.dx() * die.dy() / dbu / dbu <= float(settings["DIE_AREA_MAX"]), "die area",
+                 f"{die.dx() * die.dy() / dbu / dbu:.1f} um2, at most {settings['DIE_AREA_MAX']} um2")
 
     # BANK PLACEMENT
     for side, orient in REQUIRED_ORIENT.items():

@@ -93,3 +93,7 @@ min = 1.0
 [[goal]]
 figure = "bench_lock_cycles"
 max = 20000
+
+[[goal]]
+figure = "die_area_um2"
+max = 20500
