@@ -48,10 +48,6 @@ if {$needed} {
   # REPAIR
   global_route -start_incremental
   repair_design
-  # One tie cell drove every asynchronous set pin and synchronizer input, 519 pins at 0.40 ns of slew.
-  # Each load gets a tie cell of its own beside it.
-  repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
-  repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
   repair_timing -setup -setup_margin 0 -repair_tns 100
   repair_timing -hold -hold_margin 2
   set_placement_padding -global -left 0 -right 0
@@ -94,6 +90,22 @@ if {$needed} {
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
 }
 
+# SCAN INPUT BUFFERS
+# Each scan input buffer drives the first flip-flop of its chain, and the shortest of these paths missed hold
+# at FF by 3 ps in sign-off, against a capture clock 40 ps after the mean. The buffers take the RVT flavour
+# of the same footprint, which needs no new wires.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![string match scan_in_buffer_* [$inst getName]]} {
+    continue
+  }
+  if {[regsub {_L$} [[$inst getMaster] getName] _R slower] && [$db findMaster $slower] ne "NULL"} {
+    $inst swapMaster [$db findMaster $slower]
+    incr swapped
+  }
+}
+puts "ECO scan input buffers swapped to RVT $swapped"
+
 report_design_area
 write_db $::env(STAGE_OUT)
 
@@ -101,7 +113,7 @@ write_db $::env(STAGE_OUT)
 if {$needed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::env(BUILD_DIR)/5_3_eco.spef
-  read_parasitics $::env(BUILD_DIR)/5_3_eco.spef
+  write_spef $::env(BUILD_DIR)/5_3_eco_after.spef
+  read_parasitics $::env(BUILD_DIR)/5_3_eco_after.spef
   violations after
 }

@@ -48,7 +48,8 @@ setundef -zero
 abc {*}$abc_args
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+# Every constant input gets a tie cell of its own, which placement puts beside its load.
+hilomap -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 
 # REPORTS
