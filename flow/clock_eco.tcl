@@ -115,7 +115,10 @@ global_route -start_incremental
 set predicted_low $extracted_low
 set predicted_high $extracted_high
 set added 0
-while {$added < 3 && $predicted_low < $window_low + $margin} {
+# A guard only: a tree inside the window is left as it is, and a buffer that would push the latest sink
+# out of the window is not added.
+set step 21.0
+while {$added < 3 && $predicted_low < $window_low && $predicted_high + $step < $window_high} {
   set loads {}
   foreach iterm [$clock_root getITerms] {
     if {[$iterm isInputSignal]} {
@@ -126,7 +129,7 @@ while {$added < 3 && $predicted_low < $window_low + $margin} {
   lassign [$port_buffer getLocation] x y
   insert_buffer -load_pins [get_pins $loads] -buffer_cell $delay_cell \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name clock_eco_delay_$added -net_name clock_eco_delay_$added
+    -buffer_name clock_eco_delay_$added -net_name clock_eco_delay_net_$added
   foreach iterm [$clock_root getITerms] {
     if {[$iterm isInputSignal]} {
       set buffer [$iterm getInst]
@@ -191,10 +194,10 @@ if {$added > 0} {
   global_route -end_incremental
 
   set_thread_count $::env(NUM_CORES)
-  detailed_route -output_drc $reports/5_5_clock_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/5_4_clock_drc.rpt -verbose 1
   set markers 0
-  if {[file exists $reports/5_5_clock_drc.rpt]} {
-    set handle [open $reports/5_5_clock_drc.rpt]
+  if {[file exists $reports/5_4_clock_drc.rpt]} {
+    set handle [open $reports/5_4_clock_drc.rpt]
     set markers [regexp -all {violation type} [read $handle]]
     close $handle
   }

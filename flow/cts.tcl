@@ -4,7 +4,9 @@ lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set dbu [$block getDbUnitsPerMicron]
 
-set bank_target 285.0           ;# ps at SS, bank rclk and wclk
+set window_low 285.0            ;# ps at SS, earliest register, 5 ps inside the window
+set window_high 345.0           ;# ps at SS, latest register, 5 ps inside the window
+set bank_target 288.0           ;# ps at SS, bank rclk and wclk
 set launch_target 335.0         ;# ps at SS, registers that drive bank inputs
 set skew_buffer BUFx4_ASAP7_75t_L
 set feed_buffer BUFx12_ASAP7_75t_L
@@ -20,6 +22,37 @@ proc clock_arrival {pin scene} {
     return [expr {($early + $late) / 2.0}]
   }
   return ""
+}
+
+# Nets that insert_buffer adds to the tree are signal nets, and those are estimated with signal wire
+# parasitics, which put the port net 7 ps late. Every net of the tree is marked as a clock net first.
+proc estimate_clock_tree {} {
+  set port_net [[$::block findBTerm clk] getNet]
+  set queue [list $port_net]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match BUF* [$master getName]] && $pin eq "A"} {
+        set out [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
+        set out [[[$iterm getInst] findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {$out ne "NULL"} {
+        lappend queue $out
+      }
+    }
+  }
+  estimate_parasitics -placement
 }
 
 proc distance {inst x y} {
@@ -107,7 +140,7 @@ lappend tree_options -clk_nets [join $tree_nets " "]
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets {*}$tree_options
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_clock_tree
 report_clock_latency -scene ss
 
 # CLOCK PORT BUFFER
@@ -124,7 +157,7 @@ insert_buffer -net clk -buffer_cell BUFx12_ASAP7_75t_L -location [list [expr {do
 set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 set clock_root [[$port_buffer findITerm Y] getNet]
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_tree
 report_clock_latency -scene ss
 
 # CLOCK NET MAP
@@ -195,7 +228,8 @@ proc net_arrival {net} {
   return [clock_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] ss]
 }
 
-# Free clock net within reach whose arrival is nearest to the target.
+# Free clock net within reach whose arrival is nearest to the target. A gate's feed and pad nets are left
+# out, since a load there makes that gate's registers late.
 proc nearest_net {iterm target} {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -203,6 +237,9 @@ proc nearest_net {iterm target} {
   set best NULL
   set best_cost 1e9
   foreach net [buffer_nets_below $::clock_root] {
+    if {[string match clock_gate_* [$net getName]]} {
+      continue
+    }
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
       continue
@@ -227,7 +264,8 @@ proc nearest_net {iterm target} {
   return $best
 }
 
-# Moves a pin to the free clock net within reach whose arrival is nearest to the target.
+# Moves a pin to the free clock net within reach whose arrival is nearest to the target, leaving out the
+# gates' feed and pad nets.
 proc hang {iterm target} {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -236,6 +274,9 @@ proc hang {iterm target} {
   set best_cost 1e9
   set best_arrival 0
   foreach net [buffer_nets_below $::clock_root] {
+    if {[string match clock_gate_* [$net getName]]} {
+      continue
+    }
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
       continue
@@ -275,14 +316,14 @@ proc pad_gates {gate_pins register_mean} {
         continue
       }
       insert_buffer -load_pins [get_pins [$inst getName]/CLK] -buffer_cell $::skew_buffer \
-        -buffer_name clock_gate_pad_$::gate_pad -net_name clock_gate_pad_$::gate_pad
+        -buffer_name clock_gate_pad_$::gate_pad -net_name clock_gate_pad_net_$::gate_pad
       incr ::gate_pad
       incr added
     }
     if {$added == 0} {
       break
     }
-    estimate_parasitics -placement
+    estimate_clock_tree
   }
   foreach entry $gate_pins {
     set inst [$::block findInst [lindex $entry 0]]
@@ -317,36 +358,19 @@ while {$tap_delay < 4} {
   }
   set early [expr {$west_mean < $east_mean ? "west" : "east"}]
   insert_buffer -load_pins [get_pins clock_tap_$early/A] -buffer_cell BUFx12_ASAP7_75t_L \
-    -buffer_name clock_tap_delay_$tap_delay -net_name clock_tap_delay_$tap_delay
+    -buffer_name clock_tap_delay_$tap_delay -net_name clock_tap_delay_net_$tap_delay
   detailed_placement
-  estimate_parasitics -placement
+  estimate_clock_tree
   incr tap_delay
 }
 
-# Buffers ahead of both taps lift a tree that came out early for the window.
-set root_delay 0
-while {$root_delay < 3 && [mean_arrival [register_pins_below $clock_root]] < 285.0} {
-  set loads {}
-  foreach iterm [$clock_root getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx12_ASAP7_75t_L \
-    -buffer_name clock_root_delay_$root_delay -net_name clock_root_delay_$root_delay
-  detailed_placement
-  estimate_parasitics -placement
-  incr root_delay
-}
-set register_mean [mean_arrival [register_pins_below $clock_root]]
-puts [format "CTS free registers mean %.1f ps after %d root delay buffers" $register_mean $root_delay]
 set ::hang_reach 100.0
 set branch_delay [dict create]
 foreach entry $gate_pins {
   set inst [$block findInst [lindex $entry 0]]
   puts "CTS [hang [$inst findITerm CLK] [expr {$register_mean - 90.0}]]"
 }
-estimate_parasitics -placement
+estimate_clock_tree
 foreach entry $gate_pins {
   set inst [$block findInst [lindex $entry 0]]
   set gated [mean_arrival [register_pins_below [[$inst findITerm GCLK] getNet]]]
@@ -360,7 +384,7 @@ foreach entry $gate_pins {
 foreach entry $gate_pins {
   [[$block findInst [lindex $entry 0]] findITerm CLK] disconnect
 }
-estimate_parasitics -placement
+estimate_clock_tree
 set register_mean [mean_arrival [register_pins_below $clock_root]]
 puts [format "CTS free registers mean %.1f ps without the gates" $register_mean]
 set groups [dict create]
@@ -376,7 +400,7 @@ dict for {net_name gate_names} $groups {
   set net [$block findNet $net_name]
   set driver [driver_of $net]
   set feed [odb::dbInst_create $block $feed_master clock_gate_feed_$index]
-  set feed_net [odb::dbNet_create $block clock_gate_feed_$index]
+  set feed_net [odb::dbNet_create $block clock_gate_feed_net_$index]
   $feed_net setSigType CLOCK
   [$feed findITerm A] connect $net
   [$feed findITerm Y] connect $feed_net
@@ -395,21 +419,99 @@ dict for {net_name gate_names} $groups {
 }
 global_connect
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_tree
+
+# A feed whose nearest tree net lay far off landed its gate up to 58 ps late. Such a feed is hung again,
+# 15 ps earlier than its latest gate needs and with a longer reach, and the gate delay buffers below take up
+# the rest.
+set ::hang_reach 160.0
+for {set round 0} {$round < 2} {incr round} {
+  foreach feed [$block getInsts] {
+    if {![string match clock_gate_feed_* [$feed getName]]} {
+      continue
+    }
+    set late -1e9
+    foreach net [buffer_nets_below [[$feed findITerm Y] getNet]] {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set gated [mean_arrival [register_pins_below [[[$iterm getInst] findITerm GCLK] getNet]]]
+          set late [expr {max($late, $gated - $register_mean)}]
+        }
+      }
+    }
+    if {$late > 10.0} {
+      set now [net_arrival [[$feed findITerm A] getNet]]
+      puts [format "CTS %s late by %.1f ps, %s" [$feed getName] $late [hang [$feed findITerm A] [expr {$now - $late - 15.0}]]]
+    }
+  }
+  estimate_clock_tree
+}
+set ::hang_reach 100.0
 
 # The feeds aim early. A gate whose registers still land early gets delay buffers at its clock pin.
 pad_gates $gate_pins $register_mean
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_tree
 set register_mean [mean_arrival [register_pins_below $clock_root]]
 puts [format "CTS free registers mean %.1f ps after the gates" $register_mean]
 
 # The feeds slowed the upper tree, so the gates are checked again against the new mean.
 pad_gates $gate_pins $register_mean
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_tree
 set register_mean [mean_arrival [register_pins_below $clock_root]]
 puts [format "CTS free registers mean %.1f ps after the gate delays" $register_mean]
+# ROOT DELAY
+# Buffers ahead of both taps lift a tree that came out early for the window, as long as its latest
+# register stays clear of the window's end. This waits for the gates, because their feeds load the upper
+# tree and moved the registers 16 ps later.
+proc register_pins {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      lappend pins [$inst getName]/CLK
+    }
+  }
+  return $pins
+}
+
+proc arrival_range {pins} {
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set arrival [clock_arrival [get_pins $pin] ss]
+    if {$arrival ne ""} {
+      set low [expr {min($low, $arrival)}]
+      set high [expr {max($high, $arrival)}]
+    }
+  }
+  return [list $low $high]
+}
+
+set root_delay 0
+set root_step 21.0              ;# ps at SS through one BUFx12 ahead of the taps
+set root_reserve 10.0           ;# ps the bank feeds and launch skew add to the latest register
+while {$root_delay < 3} {
+  lassign [arrival_range [register_pins]] low high
+  puts [format "CTS registers %.1f to %.1f ps" $low $high]
+  if {$low >= $window_low || $high + $root_step > $window_high - $root_reserve} {
+    break
+  }
+  set loads {}
+  foreach iterm [$clock_root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx12_ASAP7_75t_L \
+    -buffer_name clock_root_delay_$root_delay -net_name clock_root_delay_net_$root_delay
+  detailed_placement
+  estimate_clock_tree
+  incr root_delay
+}
+set register_mean [mean_arrival [register_pins_below $clock_root]]
+puts [format "CTS free registers mean %.1f ps after %d root delay buffers" $register_mean $root_delay]
+
 # The targets assume registers near 300 ps. A later tree keeps the banks 50 ps ahead of the registers.
 set bank_target [expr {max($bank_target, $register_mean - 50.0)}]
 set launch_target [expr {max($launch_target, $register_mean)}]
@@ -424,7 +526,7 @@ foreach name $banks {
   foreach pin {rclk wclk} {
     set iterm [$inst findITerm $pin]
     set feed [odb::dbInst_create $block $feed_master bank_clock_feed_$index]
-    set feed_net [odb::dbNet_create $block bank_clock_feed_$index]
+    set feed_net [odb::dbNet_create $block bank_clock_feed_net_$index]
     $feed_net setSigType CLOCK
     [$feed findITerm Y] connect $feed_net
     $iterm connect $feed_net
@@ -436,7 +538,7 @@ foreach name $banks {
 }
 global_connect
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_tree
 set index 0
 foreach name $banks {
   foreach pin {rclk wclk} {
@@ -444,7 +546,25 @@ foreach name $banks {
     incr index
   }
 }
-estimate_parasitics -placement
+estimate_clock_tree
+
+# The wire to a distant tree net and the load it adds there cost more than the feed delay allows, and the
+# pins came out up to 30 ps late. Each late feed is hung again, earlier by what its pin missed.
+for {set round 0} {$round < 2} {incr round} {
+  set index 0
+  foreach name $banks {
+    foreach pin {rclk wclk} {
+      set feed [$block findInst bank_clock_feed_$index]
+      set late [expr {[clock_arrival [get_pins $name/$pin] ss] - $bank_target}]
+      if {$late > 5.0} {
+        set now [net_arrival [[$feed findITerm A] getNet]]
+        puts "CTS [hang [$feed findITerm A] [expr {$now - $late}]]"
+      }
+      incr index
+    }
+  }
+  estimate_clock_tree
+}
 set pad 0
 set index 0
 foreach name $banks {
@@ -454,9 +574,9 @@ foreach name $banks {
         break
       }
       insert_buffer -load_pins [get_pins bank_clock_feed_$index/A] -buffer_cell $skew_buffer \
-        -buffer_name bank_clock_pad_$pad -net_name bank_clock_pad_$pad
+        -buffer_name bank_clock_pad_$pad -net_name bank_clock_pad_net_$pad
       incr pad
-      estimate_parasitics -placement
+      estimate_clock_tree
     }
     puts [format "CTS bank %s/%s at %.1f ps" $name $pin [clock_arrival [get_pins $name/$pin] ss]]
     incr index
@@ -464,7 +584,7 @@ foreach name $banks {
 }
 puts "CTS bank delay buffers $pad"
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_tree
 
 # LATE LAUNCH INTO THE BANKS
 # Registers that drive bank inputs are clocked late through one buffer for each leaf net, which gives the
@@ -521,7 +641,7 @@ puts "CTS bank launch registers [llength $launchers] on [dict size $by_net] leaf
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_tree
 report_clock_latency -scene ss
 report_clock_latency -scene ff
 foreach scene {ss ff} {
@@ -540,8 +660,68 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# WINDOW
+# The bank feeds, the launch skew and the repair move the tree after the root delay is set. The window is
+# measured as the clock tree check measures it, and one root delay buffer is added or taken out where that
+# brings it inside with margin at both ends.
+proc insertion {} {
+  foreach derate {-early -late} {
+    foreach kind {-cell_delay -net_delay} {
+      set_timing_derate $derate $kind 1.0
+    }
+    set_timing_derate $derate -cell_delay 1.0 [get_lib_cells */fakeregfile_128x64]
+  }
+  sta::with_output_to_variable text [list report_clock_latency -clock clk -scene ss]
+  read_sdc $::env(SDC_FILE)
+  set rise [lindex [regexp -inline {rise -> rise.*?\n\n} $text] 0]
+  if {![regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $rise -> low high]} {
+    error "no latency report for clk"
+  }
+  return [list $low $high]
+}
+estimate_clock_tree
+lassign [insertion] low high
+puts [format "CTS insertion %.1f to %.1f ps" $low $high]
+if {$high > $window_high && $root_delay > 0 && $low - $root_step >= $window_low - 3.0} {
+  # insert_buffer adds a number to the name it is given, so the buffer is found on the net and taken out by hand.
+  foreach iterm [$clock_root getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clock_root_delay_* [$inst getName]]} {
+      set below [[$inst findITerm Y] getNet]
+      foreach load [$below getITerms] {
+        if {[$load isInputSignal]} {
+          set load_inst [$load getInst]
+          set load_pin [$load getMTerm]
+          $load disconnect
+          [$load_inst getITerm $load_pin] connect $clock_root
+        }
+      }
+      puts "CTS removed [$inst getName]"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+      break
+    }
+  }
+  incr root_delay -1
+} elseif {$low < $window_low - 3.0 && $high + $root_step <= $window_high} {
+  set loads {}
+  foreach iterm [$clock_root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx12_ASAP7_75t_L \
+    -buffer_name clock_root_delay_$root_delay -net_name clock_root_delay_net_$root_delay
+  incr root_delay
+}
+detailed_placement
+check_placement -verbose
+estimate_clock_tree
+lassign [insertion] low high
+puts [format "CTS insertion %.1f to %.1f ps with %d root delay buffers" $low $high $root_delay]
+
 # REPORT
-estimate_parasitics -placement
+estimate_clock_tree
 foreach scene {ss ff} {
   puts [format "CTS %s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" $scene \
     [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \

@@ -30,8 +30,9 @@ set db [ord::get_db]
 
 # PARASITICS
 source $platform/setRC.tcl
-# Clock nets are estimated on M5, whose 19 ohm/um is less than half the platform's clock figure.
-set_wire_rc -clock -layer M5
+# Clock nets take M5's 19 ohm/um, under half the platform's clock figure, and 0.155 fF/um of Steiner length,
+# which is what the extraction of the routed tree gave, 10% under M5's figure.
+set_wire_rc -clock -resistance 0.0193 -capacitance 0.155
 
 # CELL CHOICE
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
