@@ -77,3 +77,34 @@ S6    reset asserted 5 ps before a clock edge reaches     medium    each reset s
       synchronous resets and gate enables inside their              flip-flops before any synchronous reset or gate     ``resets``
       setup window, so a decision is half cleared                   enable, so assertion is synchronous too
 ====  ==================================================  ========  ==================================================  ==============================
+
+Review of run r15
+-----------------
+
+Run r15 passed sign-off, but three of its results rested on work done after
+the stage that caused them. The findings below were fixed where each class of
+problem starts, and the clean-checkout ``make signoff`` of run r17 covers them.
+
+====  ==================================================  ========  ==================================================  ==============================
+#     failing case                                        severity  fix                                                 covered by
+====  ==================================================  ========  ==================================================  ==============================
+F1    die 102.114 x 200.340 um (1.962:1): only the core   medium    die exactly 2:1 on the site and row grid, margins   ``check-floorplan`` (die aspect,
+      was 2:1, so a column of four copies came out 2%               free to differ between x and y; 100.980 x           grid and area; fails on a
+      shorter than the chip floorplan expects                       201.960 um, 20,394 um2                              1.96:1 die), r16, r17
+F2    the tree stage put the tree about 20 ps later than  high      every net of the tree marked as a clock net before  ``check-clock-tree`` on the
+      its routed extraction (266.7 to 322.4 ps at SS),              each estimate; clock wire capacitance taken from    extracted final database,
+      and a BUFx12 ECO on the routed database (34                   the routed extraction; root delay set by the        r16, r17
+      minutes, 26.6 GB) had to lift it                              earliest register; bank feeds hung again by their
+                                                                    measured delay; the clock ECO kept as a guard
+F3    the Liberty views carry the late clock-to-output    high      an early and a late view per corner, read with      ``check-liberty`` (both ends of
+      only: the early one is up to 26.75 ps (SS), 18.99             ``read_liberty -min`` and ``-max``                  every port arc, fails on a
+      ps (TT) and 13.67 ps (FF) lower, so hold at the                                                                   wrong early arc), r17
+      top reads optimistic by that much
+F4    one TIEHIx1 drove every set pin until the ECO       low       a tie cell per constant input in synthesis; nets    r16, r17 (stage logs)
+      split it; the tree stage named nets after their               named apart from their buffers in the tree stage;
+      buffers and a later stage renamed them; thread                thread count out of the stamps; a planned buffer
+      count in the stamps; ``scan_en`` through a repair             tree for ``scan_en`` and ``test_mode``
+      chain up to 19 buffers deep
+F5    runs gave slacks without the paths behind them      low       excerpts of the five worst setup paths (SS) and     ``make worst-paths``, r17
+                                                                    hold paths (FF) on the final database
+====  ==================================================  ========  ==================================================  ==============================
