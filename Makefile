@@ -342,6 +342,7 @@ include flow/views.mk
 include flow/abutment.mk
 include flow/lef_gds.mk
 include flow/worst_paths.mk
+include flow/clock_estimate.mk
 
 # HAND-OFF PACKAGE
 include flow/handoff.mk
@@ -353,11 +354,11 @@ include flow/handoff.mk
 OWN_CHECKS := check-floorplan check-placed check-vt check-reset-x check-scan-shift check-clock-tree \
   check-liberty check-abutment check-lef-gds check-negative check-vt-negative check-reset-x-negative \
   check-scan-shift-negative check-clock-tree-negative check-liberty-negative check-abutment-negative \
-  check-lef-gds-negative check-handoff-negative
+  check-lef-gds-negative check-handoff-negative clock-estimate-negative
 
 .PHONY: signoff
 signoff:
-	$(MAKE) handoff worst-paths
+	$(MAKE) handoff worst-paths clock-estimate
 	@failed=0; rm -f $(BUILD)/logs/signoff.rc; \
 	( $(SIGNOFF) run signoff/tadley_pfs.toml -D build=$(BUILD) --record -j $(SIGNOFF_CORES) > $(BUILD)/logs/signoff.log 2>&1; \
 	  echo $$? > $(BUILD)/logs/signoff.rc ) & \

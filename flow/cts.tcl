@@ -662,8 +662,8 @@ global_connect
 
 # WINDOW
 # The bank feeds, the launch skew and the repair move the tree after the root delay is set. The window is
-# measured as the clock tree check measures it, and one root delay buffer is added or taken out where that
-# brings it inside with margin at both ends.
+# measured as the clock tree check measures it: a root delay buffer is taken out where the tree came out
+# late, and a port delay buffer is added where it came out early or has too little margin.
 proc insertion {} {
   foreach derate {-early -late} {
     foreach kind {-cell_delay -net_delay} {
@@ -703,22 +703,61 @@ if {$high > $window_high && $root_delay > 0 && $low - $root_step >= $window_low 
     }
   }
   incr root_delay -1
-} elseif {$low < $window_low - 3.0 && $high + $root_step <= $window_high} {
-  set loads {}
-  foreach iterm [$clock_root getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# PORT DELAY
+# Where the window has less than 5 ps of margin at either end, one buffer goes between the clk port and
+# the port buffer, and its size is chosen from the candidates for the largest margin at both ends, judged
+# as the clock tree check judges the routed tree. A buffer there lifts every sink by 14 to 24 ps, finer
+# than a root delay buffer ahead of the taps (21 ps or more). The routed extraction of r15 read 1 to 3 ps
+# later than this estimate, hence the offset.
+set extract_offset 2.0
+proc window_margin {low high} {
+  return [expr {min($low + $::extract_offset - $::check_low, $::check_high - $high - $::extract_offset)}]
+}
+set check_low 280.0
+set check_high 350.0
+set port_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set best_margin [window_margin $low $high]
+puts [format "CTS window margin %.1f ps without a port delay" $best_margin]
+if {$best_margin < 5.0} {
+  set port_net [[$block findBTerm clk] getNet]
+  set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+  insert_buffer -load_pins [get_pins [$port_buffer getName]/A] -buffer_cell BUFx6f_ASAP7_75t_L \
+    -buffer_name clock_port_delay -net_name clock_port_delay_net
+  # insert_buffer adds a number to the name it is given, so the buffer is found as the port buffer's driver.
+  set port_delay [[driver_of [[$port_buffer findITerm A] getNet]] getInst]
+  set best_cell ""
+  foreach cell $port_delay_cells {
+    $port_delay swapMaster [$db findMaster $cell]
+    estimate_clock_tree
+    lassign [insertion] cell_low cell_high
+    set cell_margin [window_margin $cell_low $cell_high]
+    puts [format "CTS port delay %s: %.1f to %.1f ps, margin %.1f ps" $cell $cell_low $cell_high $cell_margin]
+    if {$cell_margin > $best_margin} {
+      set best_margin $cell_margin
+      set best_cell $cell
     }
   }
-  insert_buffer -load_pins [get_pins $loads] -buffer_cell BUFx12_ASAP7_75t_L \
-    -buffer_name clock_root_delay_$root_delay -net_name clock_root_delay_net_$root_delay
-  incr root_delay
+  if {$best_cell eq ""} {
+    set below [[$port_delay findITerm Y] getNet]
+    [$port_buffer findITerm A] disconnect
+    [$port_buffer findITerm A] connect $port_net
+    odb::dbInst_destroy $port_delay
+    odb::dbNet_destroy $below
+    puts "CTS port delay left out"
+  } else {
+    $port_delay swapMaster [$db findMaster $best_cell]
+    puts "CTS port delay [$port_delay getName] $best_cell"
+  }
 }
 detailed_placement
 check_placement -verbose
 estimate_clock_tree
 lassign [insertion] low high
-puts [format "CTS insertion %.1f to %.1f ps with %d root delay buffers" $low $high $root_delay]
+puts [format "CTS insertion %.1f to %.1f ps with %d root delay buffers, port delay %s" $low $high $root_delay \
+  [expr {[info exists best_cell] && $best_cell ne "" ? $best_cell : "none"}]]
 
 # REPORT
 estimate_clock_tree
