@@ -663,7 +663,7 @@ global_connect
 # WINDOW
 # The bank feeds, the launch skew and the repair move the tree after the root delay is set. The window is
 # measured as the clock tree check measures it: a root delay buffer is taken out where the tree came out
-# late, and a port delay buffer is added where it came out early or has too little margin.
+# late, and the port buffer and a port delay buffer are chosen for the margin at both ends.
 proc insertion {} {
   foreach derate {-early -late} {
     foreach kind {-cell_delay -net_delay} {
@@ -705,30 +705,60 @@ if {$high > $window_high && $root_delay > 0 && $low - $root_step >= $window_low 
   incr root_delay -1
 }
 
-# PORT DELAY
-# Where the window has less than 5 ps of margin at either end, one buffer goes between the clk port and
-# the port buffer, and its size is chosen from the candidates for the largest margin at both ends, judged
-# as the clock tree check judges the routed tree. A buffer there lifts every sink by 14 to 24 ps, finer
-# than a root delay buffer ahead of the taps (21 ps or more). The routed extraction of r15 read 1 to 3 ps
-# later than this estimate, hence the offset.
-set extract_offset 2.0
-proc window_margin {low high} {
-  return [expr {min($low + $::extract_offset - $::check_low, $::check_high - $high - $::extract_offset)}]
-}
+# PORT STAGE
+# The window is judged as the clock tree check judges the routed tree. Run r17 built this tree and routed
+# it: the extraction read 9.1 ps later than this estimate at the earliest sink and 8.0 ps later at the
+# latest, most of it on the long root and tap nets (runs/r17_make_signoff.rst), and the tree came out at
+# 296.7 to 350.9 ps. Those offsets are added before a margin is judged. The port buffer's size and Vt are
+# chosen first, for the largest margin at both ends. Where that leaves less than 5 ps, one buffer between
+# the clk port and the port buffer is tried as well; it lifts every sink by 14 to 24 ps.
+set offset_low 9.1
+set offset_high 8.0
 set check_low 280.0
 set check_high 350.0
+proc window_margin {low high} {
+  return [expr {min($low + $::offset_low - $::check_low, $::check_high - $high - $::offset_high)}]
+}
+set port_net [[$block findBTerm clk] getNet]
+set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+set port_cells {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_SL BUFx10_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set best_port [[$port_buffer getMaster] getName]
+set best_margin [window_margin $low $high]
+puts [format "CTS port buffer %s: %.1f to %.1f ps, margin %.1f ps" $best_port $low $high $best_margin]
+foreach cell $port_cells {
+  set master [$db findMaster $cell]
+  if {$cell eq [[$port_buffer getMaster] getName] || $master eq "NULL"} {
+    continue
+  }
+  $port_buffer swapMaster $master
+  estimate_clock_tree
+  lassign [insertion] cell_low cell_high
+  set cell_margin [window_margin $cell_low $cell_high]
+  puts [format "CTS port buffer %s: %.1f to %.1f ps, margin %.1f ps" $cell $cell_low $cell_high $cell_margin]
+  if {$cell_margin > $best_margin} {
+    set best_margin $cell_margin
+    set best_port $cell
+  }
+}
+$port_buffer swapMaster [$db findMaster $best_port]
+puts [format "CTS port buffer %s %s, margin %.1f ps" [$port_buffer getName] $best_port $best_margin]
+
 set port_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
   BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set best_margin [window_margin $low $high]
-puts [format "CTS window margin %.1f ps without a port delay" $best_margin]
-if {$best_margin < 5.0} {
-  set port_net [[$block findBTerm clk] getNet]
-  set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+# The smallest lift of a port delay buffer was 13.7 ps (BUFx3, r17), so one is tried only where the high end
+# has room for it.
+set port_delay_lift 13.7
+estimate_clock_tree
+lassign [insertion] low high
+set low_margin [expr {$low + $offset_low - $check_low}]
+set high_margin [expr {$check_high - $high - $offset_high}]
+set best_cell ""
+if {$best_margin < 5.0 && min($low_margin + $port_delay_lift, $high_margin - $port_delay_lift) > $best_margin} {
   insert_buffer -load_pins [get_pins [$port_buffer getName]/A] -buffer_cell BUFx6f_ASAP7_75t_L \
     -buffer_name clock_port_delay -net_name clock_port_delay_net
   # insert_buffer adds a number to the name it is given, so the buffer is found as the port buffer's driver.
   set port_delay [[driver_of [[$port_buffer findITerm A] getNet]] getInst]
-  set best_cell ""
   foreach cell $port_delay_cells {
     $port_delay swapMaster [$db findMaster $cell]
     estimate_clock_tree
@@ -746,18 +776,21 @@ if {$best_margin < 5.0} {
     [$port_buffer findITerm A] connect $port_net
     odb::dbInst_destroy $port_delay
     odb::dbNet_destroy $below
+    estimate_clock_tree
     puts "CTS port delay left out"
   } else {
     $port_delay swapMaster [$db findMaster $best_cell]
     puts "CTS port delay [$port_delay getName] $best_cell"
   }
+} else {
+  puts [format "CTS port delay not tried: margins %.1f ps low, %.1f ps high" $low_margin $high_margin]
 }
 detailed_placement
 check_placement -verbose
 estimate_clock_tree
 lassign [insertion] low high
-puts [format "CTS insertion %.1f to %.1f ps with %d root delay buffers, port delay %s" $low $high $root_delay \
-  [expr {[info exists best_cell] && $best_cell ne "" ? $best_cell : "none"}]]
+puts [format "CTS insertion %.1f to %.1f ps with %d root delay buffers, port buffer %s, port delay %s" $low $high \
+  $root_delay $best_port [expr {$best_cell ne "" ? $best_cell : "none"}]]
 
 # REPORT
 estimate_clock_tree
