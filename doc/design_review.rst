@@ -84,6 +84,10 @@ Review of run r15
 Run r15 passed sign-off, but three of its results rested on work done after
 the stage that caused them. The findings below were fixed where each class of
 problem starts, and the clean-checkout ``make signoff`` of run r17 covers them.
+F2 remains open: r17's routed tree came out at 296.9 to 351.0 ps, 1.0 ps over
+the window, after four changes to the tree stage (``runs/r16``, ``runs/r17``),
+and stands in ``signoff/pending``. r17 also found F6, which made its sign-off
+run fail; its fix is committed but has not yet run in a clean ``make signoff``.
 
 ====  ==================================================  ========  ==================================================  ==============================
 #     failing case                                        severity  fix                                                 covered by
@@ -107,4 +111,8 @@ F4    one TIEHIx1 drove every set pin until the ECO       low       a tie cell p
       chain up to 19 buffers deep
 F5    runs gave slacks without the paths behind them      low       excerpts of the five worst setup paths (SS) and     ``make worst-paths``, r17
                                                                     hold paths (FF) on the final database
+F6    r17: the ECO stage's RVT swap of the scan input     high      a swap is taken back where any pin of its net       the ECO log; tried on r17's ECO
+      buffers put 345.3 ps of slew at SS on the 179 um              breaks the slew limit, judged on the extraction     database (no violator left, FF
+      link of chain 13 (limit 320 ps), and sign-off                 after the ECO route                                 hold +1.9 ps); no clean run yet
+      failed ``electrical`` on it
 ====  ==================================================  ========  ==================================================  ==============================

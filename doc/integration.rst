@@ -92,14 +92,17 @@ Clock and timing
 ----------------
 
 * ``clk`` must reach the block's registers 280 to 350 ps after its port at SS.
-  The final layout gives 287.4 to 344.5 ps with 57.1 ps of skew, and the bank
-  clock pins sit at 305.9 to 328.9 ps. ``pclk`` runs at 100 MHz, asynchronous
-  to ``clk``.
-* Port budgets count from the mean clock arrival at the block's registers. For
-  ``clk`` on the final layout it is 309.0 ps at SS, 229.2 ps at TT and
-  184.5 ps at FF. The chip's clock tree must balance the resampler and equalizer
-  registers that face the block to that arrival, and any offset between them
-  comes out of the budgets.
+  The final layout of run r17 gives 296.9 to 351.0 ps with
+  54.1 ps of skew, 1.0 ps over the window at its latest sink (an open item in
+  ``signoff/pending``), and the bank clock pins sit at 302.1 to 332.3 ps.
+  ``pclk`` runs at 100 MHz, asynchronous to ``clk``.
+* Port budgets count from the mean clock arrival at the block's registers,
+  which sign-off reads on the final layout of r17 as 321.4 ps at SS, 237.8 ps
+  at TT and 190.8 ps at FF for ``clk``. The hand-off SDCs name one register whose clock pin is within
+  0.2 ps of that mean at SS, TT and FF (``active_dwell_last[2]`` for ``clk``,
+  ``u_apb_registers.snapshot[147]`` for ``pclk``). The chip's clock tree must
+  balance the resampler and equalizer registers that face the block to that
+  arrival, and any offset between them comes out of the budgets.
 * The clock ports of two abutted copies must be within 25 ps of each other.
 * Port budgets in ``func``, counted from the mean clock arrival:
 
@@ -129,8 +132,8 @@ For hold at the shared edge, the cascade outputs hold for 25 ps after the
 driving copy's mean clock arrival (minimum output delay -25 ps), and the inputs
 need nothing after the receiving copy's (minimum input delay 0). Hold is
 therefore met while the receiving copy's clock port is at most 25 ps later than
-the driving copy's. On the final layout at FF the cascade has 11.6 ps of hold
-slack beyond those 25 ps at its outputs and 4.6 ps at its inputs, after the
+the driving copy's. On the final layout of r17 at FF the cascade has 11.9 ps of hold
+slack beyond those 25 ps at its outputs and 0.6 ps at its inputs, after the
 8 ps hold uncertainty.
 
 Supply
@@ -145,10 +148,10 @@ VSS at y = 15 + 20k um, 90 points a rail (``signoff/tadley_pfs.power.toml``,
 written by ``make power-sources``). The figure below holds for a chip grid at
 least that dense.
 
-The drop inside the block is 1.31% (9.2 mV) against the block's own limit of 2%
+The drop inside the block is 1.26% (8.8 mV, run r17) against the block's own limit of 2%
 per rail, and the drop in the chip grid above M7 comes on top of it. This is an
 estimate. The sign-off takes the bank power from the SRAM Liberty, about 5.5 mW a
-bank on the workload (44.3 of the block's 73.2 mW), above the 4 mW per SRAM that
+bank on the workload (44.3 of the block's 73.0 mW), above the 4 mW per SRAM that
 the requirements assume.
 
 Scan
@@ -170,7 +173,7 @@ chains                     clock     length  ``scan_out``
 =========================  ========  ======  ======================
 
 The lengths and polarities are those of ``make check-scan-shift`` on the final
-netlist (run r15).
+netlist (runs r15 and r17).
 
 Bank layout
 -----------
@@ -291,7 +294,7 @@ A max RC or min RC SPEF would not differ from the nominal one, so none is
 shipped under those names. OpenRCX can scale an extraction (``adjust_rc``), but
 the kit gives no factor to scale by, and we do not make one up. The sign-off
 also times SS, TT and FF on one extraction of the final database with the same
-rules, and on r15 its file matched ours line for line after the date. The only RC
+rules, and on r15 its file matched ours line for line after the date (not compared on r17). The only RC
 spread in the analysis is the 5% net derate, early and late, of both SDCs.
 
 Liberty views
