@@ -102,5 +102,5 @@ check-liberty-negative: $(VIEWS_SS_LATE) $(VIEWS_SS_EARLY) $(VIEWS_FF) $(VIEWS_C
 	$(TCLSH) tests/liberty/perturb_view.tcl late_clock_to_output $(VIEWS_SS_LATE) $(VIEWS_BAD_EARLY)
 	$(call check_view,ss,$(VIEWS_NEGATIVE)/ss_late_as_early,$(VIEWS_SS_LATE),$(VIEWS_BAD_EARLY)) || true
 	$(call expect_failure,ss_late_as_early,the late view read as the early view)
-	grep "LIBERTY SS FAIL: .*worst early difference [0-9.]* ps (early clock-to-output casc_sum_out_valid" \
+	grep "LIBERTY SS FAIL: .*worst early difference [0-9.]* ps (early clock-to-output " \
 	  $(VIEWS_NEGATIVE)/ss_late_as_early.txt

@@ -7,9 +7,14 @@ proc next_flop {net} {
       return [$iterm getInst]
     }
   }
+  # A link may also feed logic, so every buffer on the net is followed until one leads to a scan input.
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "A"} {
-      return [next_flop [[[$iterm getInst] findITerm Y] getNet]]
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB)} $master]} {
+      set found [next_flop [[[$iterm getInst] findITerm Y] getNet]]
+      if {$found ne "NULL"} {
+        return $found
+      }
     }
   }
   return NULL
