@@ -8,70 +8,73 @@ with a 16-bit phase correction and whole-sample slips, and realigns its lanes
 through eight 128 x 64 SRAM banks so that every output word starts on a pilot.
 Four copies abut in a column and add their correlation energies over a cascade.
 
-The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), chip integration is in
-[doc/integration.rst](doc/integration.rst), and the review findings with their
-tests are in [doc/design_review.rst](doc/design_review.rst).
+**Release 1.0 is not made yet.** Its candidate run, r17, was `make signoff`
+in a clean clone of commit `4800f14`, with an empty HOME and an empty build
+folder (276 minutes on 6 threads, 12 for routing and 8 for `signoff`). It
+built every stage to the GDS and the hand-off package in one piece, and
+`signoff` gave `SIGNOFF FAIL` on one pin: the SI pin of chain 13's first
+flip-flop at 345.3 ps of slew at SS against 320 ps, after the ECO stage
+swapped that chain's scan input buffer to RVT. The project's clock tree check
+also failed, at 296.9 to 351.0 ps against 280 to 350 ps. Every other sign-off
+check passed, and 16 of the 19 own checks and bad-input tests; the other two
+failures were the broken-chain and the late-as-early Liberty bad-input tests,
+on layout-specific steps in their own scripts, and with those scripts fixed
+(commit `ee94b24`) both pass on r17's database. The causes of the two misses
+are fixed in later commits (`a550560` for the clock window, `15b655a` for the
+slew), which have not yet run in one piece; both misses stand in
+`signoff/pending`. `make handoff`, meant to follow, did not run after the
+failed `make signoff`, which had already written and checked the package.
+Every figure below comes from r17 unless the table names another run; the
+commits after `4800f14` change the tree stage, the ECO stage, two bad-input
+tests and the records.
 
 <img src="doc/images/layout.png" width="250" alt="routed tadley_pfs">
 
-The picture shows the routed block (102.1 x 200.3 um die), drawn by `make
-layout-picture` from the final GDS of run r15, metal only: M2 blue, M3 green,
-M4 orange, M5 red, M6 purple and M7 teal. The bank block in the middle is
-crossed by the M6 read and write nets and the M5 and M6 supply straps.
+The picture shows the routed block (100.980 x 201.960 um die, exactly 2:1),
+drawn by `make layout-picture` from the final GDS of run r17, metal only: M2
+blue, M3 green, M4 orange, M5 red, M6 purple and M7 teal. The bank block in the
+middle is crossed by the M6 read and write nets and the M5 and M6 supply
+straps.
 
-## Status
-
-The block is routed, filled and streamed to GDS at full size from the frozen
-RTL. The full `signoff` run in `func` and `shift` at SS, TT and FF on the
-final database and GDS gives `SIGNOFF PASS` (run r15, `runs/signoff.csv`),
-and every own check passes on the same database, the clock insertion window
-included. `signoff/pending` has no rows.
-
-The RTL is frozen at commit `3e8c524` with the outline in
-[doc/plan.rst](doc/plan.rst) (die 102.114 x 200.340 um). Later RTL changes
-need a reason from a report, a review finding or a failing test.
-
-`make signoff` ran in one piece from a clean clone of commit `9bc6846` in 233
-minutes (run r14): `SIGNOFF PASS`, with the clock tree check its one failure
-(266.7 to 322.4 ps against the 280 ps floor). Later commits added the
-clock insertion ECO on the routed database (`flow/clock_eco.tcl`), which put
-one buffer ahead of the whole tree, and a hold fix in the final stage. Those
-stages and everything after them were then run in `build/flow` on the same
-ECO database, with the sign-off run and every own check (run r15, on the flow
-scripts of commit `a22c268`); `make signoff` has not been rerun in one piece
-on that commit. The function figures come from `signoff` on the frozen RTL,
-and `make test` passed in a clean clone of `a22c268` with an empty HOME in
-about 16 minutes; later commits touch only this file, `doc/`, `runs/` and
-`signoff/pending`. Runs r01 to r13
-hold the earlier figures (placement, Vt share, start utilization, tree,
-routing) of the same RTL, with short report excerpts in `runs/excerpts/`.
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
+in [doc/interface.rst](doc/interface.rst), chip integration and the hand-off
+package are in [doc/integration.rst](doc/integration.rst), and the review
+findings with their tests are in [doc/design_review.rst](doc/design_review.rst).
+Runs are recorded in [runs/](runs/) (`runs/runs.csv`, one record a run, and
+short report excerpts in `runs/excerpts/`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off verdict, `func` and `shift`, SS, TT and FF, extracted | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, 6 not applicable | r15 |
-| `make signoff` in one piece from a clean clone | runs, verdict recorded | 233 minutes, `SIGNOFF PASS`; clock tree check failed (before the clock ECO) | r14 |
-| setup slack, every mode and corner | at least 0 | +14.4 ps (`func` at SS) | r15 |
-| hold slack, every mode and corner | at least 0 | +1.0 ps (FF) | r15 |
-| throughput (`bench_words_per_cycle`) | 1.0 word per cycle | 1.000 | r15 |
-| lock from reset, clean pilots (`bench_lock_cycles`) | at most 20,000 cycles | 4,155 | r15 |
+| sign-off verdict, `func` and `shift`, SS, TT and FF, extracted | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks passed, `electrical` failed on 1 pin (345.3 ps against 320 ps at SS); `SIGNOFF PASS` last in r15 on the earlier outline | r17 |
+| `make signoff` in one piece from a clean clone | every stage, `signoff` and every own check pass | ran in one piece in 276 minutes; `signoff`, `check-clock-tree` and two bad-input tests failed | r17 |
+| die outline | exactly 2:1 | 100.980 x 201.960 um, 2.0000:1 | r17, `make check-floorplan` |
+| die area (goal) | at most 20,500 um2 | 20,393.9 um2 | r17, sign-off `goals` |
+| setup slack, every mode and corner | at least 0 | +54.7 ps (`func` at SS, `smp_in_valid` into the dwell counter) | r17 |
+| hold slack, every mode and corner | at least 0 | +0.3 ps (FF, `casc_dec_in_phase[1]` into the cascade) | r17 |
+| core clock insertion and skew at SS, extracted | 280 to 350 ps, 80 ps | 296.9 to 351.0 ps, 54.1 ps: 1.0 ps over (pending) | r17, `make check-clock-tree` |
+| bank clock pins at SS | early in the window, about 285 ps | 302.1 to 332.3 ps, still ahead of their launching registers (pending) | r17 |
+| clock estimate against extraction | recorded by level | tree stage estimate 8.5 to 10.6 ps early on average at every level | r17, `make clock-estimate` |
+| clock ECO on the routed database | none, or a guard that changes nothing | guard only; it changed nothing | r17 |
+| throughput (`bench_words_per_cycle`) | 1.0 word per cycle | 1.000 | r17 |
+| lock from reset, clean pilots (`bench_lock_cycles`) | at most 20,000 cycles | 4,155 | r17 |
 | column of four locks, relocks after one reset | within 20,000 cycles | 4,473 and 4,453 | `tests/column` |
 | data latency | at most 10 + D cycles | D + 6 (D + 7 behind an extra word) | bench assertion |
 | cascade latency per copy | exactly 2 cycles each way | 2 | bench assertion |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r15 |
-| RTL line and branch coverage | 90% | 98.4%, 97.1% | r15, and in CI |
-| utilization at start | 48% | 47.85% | r10, `make check-vt` |
-| SLVT share | at most 35% of cells | 12.3% (placed) | r10, `make check-vt` |
-| cells | about 50,000 planned, corrected to 44,000 | 44,100 logic cells, 53,856 placed | r15 |
-| scan chains, final netlist | 16 (15 on `clk`, 1 on `pclk`) | 16 chains, 8,428 flops, 241 to 546 long; shift simulation passes | r15, `make check-scan-shift` |
-| core clock insertion and skew at SS, extracted | 280 to 350 ps, 80 ps | 287.4 to 344.5 ps, 57.1 ps (266.7 to 322.4 ps before the clock ECO, r13) | r15, `make check-clock-tree` |
-| bank clock pins at SS | early in the window, about 285 ps | 305.9 to 328.9 ps, still ahead of their launching registers (284.3 to 306.7 ps before the clock ECO) | r15 |
-| global route overflow | 0 | 0 on every layer | r12 |
-| router violations, DRC deck | 0 | 0 and 0 (18,913 markers in rules that stock blocks also break) | r15 |
-| static IR drop | 2% per rail | 1.31% (9.2 mV) | r15 |
-| power on the workload | reported | 73.2 mW (banks 44.3, clock 7.3) | r15 |
-| Liberty views against extracted timing | within 5 ps on every port arc | worst 0.48 ps over 3,948 arcs at each of SS, TT and FF | r15, `make check-liberty` |
-| abutment of two copies | every cascade pin joined, no new DRC marker | 80 of 80 joined in drawn metal, nothing else at the edge; no new DRC marker in a 6 um band each side of the edge (4,990 markers in one copy and in the pair, all in stock rules) | r15, `make check-abutment` |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r17 |
+| RTL line and branch coverage | 90% | 98.4%, 97.1% | r17, and in CI |
+| utilization at start | 48% | 47.98% | r17, `make check-floorplan` |
+| SLVT share | at most 35% of cells | 12.1% (placed) | r17, `make check-vt` |
+| cells | about 50,000 planned, corrected to 44,000 | 44,100 logic cells, 53,179 placed | r17 |
+| scan chains, final netlist | 16 (15 on `clk`, 1 on `pclk`) | 16 chains, 241 to 546 long; shift simulation passes | r17, `make check-scan-shift` |
+| `scan_en` and `test_mode` trees | planned, depth and delay recorded | 6 levels, 322 buffers, 475 to 588 ps (estimate); 3 levels, 5 buffers | r17 |
+| global route overflow | 0 | 0 on every layer | r17 |
+| router violations, DRC deck | 0 | 0 and 0 (19,427 markers in rules that stock blocks also break) | r17 |
+| static IR drop | 2% per rail | 1.26% (8.8 mV) | r17 |
+| power on the workload | reported | 73.0 mW (banks 44.3, clock 7.3) | r17 |
+| Liberty views against extracted timing | within 5 ps at both ends of every port arc | worst 0.53 ps over 5,276 arcs (late and early pair) at each of SS, TT and FF; 0 over 5 ps | r17, `make check-liberty` |
+| hand-off package | GDS, LEF, views, netlist, SPEF, SDC, checked | written and checked in plain OpenSTA; one nominal SPEF for all corners (pending) | r17, `make handoff` |
+| LEF against GDS | SIZE and every pin on drawn metal | SIZE 100.98 x 201.96 um equals the GDS boundary; 1,344 pin shapes of 1,328 pins checked against drawn metal, all pass | r17, `make check-lef-gds` |
+| abutment of two copies | every cascade pin joined, no new DRC marker | 80 of 80 joined in drawn metal, nothing else at the edge; no new DRC marker in a 6 um band each side of the edge (5,130 markers in the band of one copy and the same 5,130 in the pair) | r17, `make check-abutment` |
 
 The count at `HYPOTHESES` = 32, the largest legal value, is about 12% short of
 the 50,000-cell estimate, so the planned size in the plan was corrected to about
@@ -81,67 +84,72 @@ the 50,000-cell estimate, so the planned size in the plan was corrected to about
 
 Closed:
 
-- the specification, interface, integration notes and review table (R1 to R14
-  and S1 to S6, each with its test or run), and RTL freeze with its outline;
+- the specification, interface, integration notes and review table (R1 to
+  R14, S1 to S6 and F1 to F6, each with its test or run), and the RTL freeze
+  with its outline;
 - the reference model, the RTL, its testbench (11 runs), the column test,
   coverage and mutants;
-- the physical flow to a routed, filled GDS in scripted stages, with ECOs on
-  the routed database: 16 scan chains stitched by location, a clock tree on
-  two trunks with the bank clock pins on the register tree, global route with
-  no overflow, detailed route with no marker, a hold and tie ECO, a clock
-  insertion ECO, and the hand-off views (`make handoff`);
-- the clock insertion window: 287.4 to 344.5 ps at SS with 57.1 ps of skew on
-  the extracted final database (r15), after one delay buffer ahead of the
-  whole tree;
-- the full sign-off run (`SIGNOFF PASS`, r15), power and static IR drop at the
-  assumed M8 feed points, the Liberty views check, the abutment check and the
-  scan shift check on the final netlist;
-- `make signoff` in one piece from a clean clone (r14, on the flow before the
-  clock ECO).
+- the outline at exactly 2:1 within the die-area goal, with the floorplan check
+  holding the die's aspect, grid and area and failing on a 1.96:1 die;
+- the physical flow to a routed, filled GDS in scripted stages, in one piece
+  from a clean clone: per-load ties, planned `scan_en` and `test_mode` trees,
+  16 scan chains stitched by location, a clock tree on two trunks with the bank
+  clock pins on the register tree, global route with no overflow, detailed
+  route with no marker, a hold ECO on the routed database, and the clock guard,
+  which changed nothing;
+- the hand-off package (`make handoff`): GDS with bank abstracts, LEF, early
+  and late Liberty views at SS, TT and FF, netlist, SPEF and standalone SDCs,
+  with the LEF-against-GDS check, the abutment check on the hand-off GDS and
+  the plain OpenSTA check of the package;
+- worst-path excerpts (`runs/excerpts/worst_paths_r17.txt`): setup is limited
+  by the `smp_in_valid` input budget (450 ps) into the input stage's dwell and
+  word counters, which the port reaches before any register, and by the
+  cascade energy sum; hold at FF by the cascade inputs, which have no hold
+  budget against a capture clock 30 ps after the mean, and by scan links and
+  a bank write-data link (`runs/r17_make_signoff.rst`).
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-- `make signoff` has not been rerun in one piece on the flow with the clock
-  ECO. Its stages from the names stage on, the sign-off run and every own
-  check ran in `build/flow` on that flow (r15), from an ECO database whose
-  content and figures match r14's;
-- the abutment check runs the DRC deck on a 6 um band each side of the shared
-  edge rather than on the whole pair, since the full deck takes hours on one
-  copy.
+- `SIGNOFF PASS` on a clean-checkout `make signoff`: r17 failed `electrical`
+  on one pin, 345.3 ps against 320 ps at SS, caused by the ECO stage's RVT swap
+  of a scan input buffer on a 179 um link. Commit `15b655a` takes such a swap
+  back; on r17's ECO database it leaves no slew violator;
+- the clock insertion window: 296.9 to 351.0 ps on r17's extraction. Four
+  changes to the tree stage missed it (`runs/r16_tree_calibration.rst`,
+  `runs/r17_make_signoff.rst`): what limits it is a 55 ps spread as the check
+  measures it, inside a 70 ps window, against an estimate that reads the long
+  root and tap nets 8 to 9 ps early, and a port delay step of at least
+  13.7 ps. Commit `a550560` judges the window with the measured offsets and
+  chooses the port buffer first; on r17's tree it predicts 283.5 to 337.4 ps;
+- the bank clock pins at 302.1 to 332.3 ps rather than about 285 ps;
+- one nominal SPEF for SS, TT and FF: the kit's extraction has one RC model
+  and no corner factors;
+- release 1.0, which waits for a clean-checkout `make signoff` with
+  `SIGNOFF PASS` and every own check passing.
 
 Seen and left alone:
 
-- The Liberty views carry the late clock-to-output only. The block's early
-  clock-to-output is up to 27 ps (SS), 19 ps (TT) and 14 ps (FF) lower, so hold
-  at the top read from the views is optimistic by that much (stated in the
-  integration notes).
-- The DRC deck in `signoff` ran on 47 of the die's 231 windows, and the banks
-  have no layout, so DRC and LVS see them as their LEF pins. Bank power is what
-  their Liberty states.
-- The tree is built on placement estimates that put it about 20 ps later than
-  its routed extraction, and the clock ECO makes up the difference. The bank
-  clock pins therefore sit at 305.9 to 328.9 ps rather than the planned
-  285 ps; they stay ahead of their launching registers, which is what R12
-  needs, and hold passes at FF. A tree stage whose estimate matched the
-  routed wires would not need the ECO.
-- The tie cells were split per load only in the ECO stage, so one `TIEHIx1`
-  drives every set pin from floorplan to detailed route. The tree stage names
-  some nets after their buffers, which the names stage renames after the ECO.
-  Both belong in their own stages at the next full rebuild.
-- The clock ECO's router call prepares the whole design for two nets: 34
-  minutes and 26.6 GB, so it cannot run beside another detailed route on this
-  machine.
-- Placement is the same at two and four threads, but the flow's content stamps
-  still include the thread count, so a stage run with another `NUM_CORES`
-  rebuilds everything below it.
+- The abutment check runs the DRC deck on a 6 um band each side of the shared
+  edge rather than the whole pair (the deck's largest interaction distance is
+  in `doc/integration.rst`). The DRC deck in `signoff` reads the banks as
+  their LEF pins, and bank power is what their Liberty states.
+- The Liberty views carry input pin capacitance at its maximum only; the
+  hand-off SDCs take one reference register per clock, within 0.2 ps of the
+  mean arrival at every corner.
+- The tree stage measures its targets as pin means and the window as the check
+  does; the two differ by about 5 ps at each end at nominal delays.
+- Hold repair at the tree stage adds 2,906 buffers.
 - `smp_in_valid` reaches the word counter before any register; the model keeps
-  words already issued at a sweep start or unlock, where the RTL drops them;
-  `scan_en` is buffered by repair as a chain up to 19 deep.
+  words already issued at a sweep start or unlock, where the RTL drops them.
+- The `test_mode` tree reaches 133.0 ps of slew on its estimate against the
+  128 ps that the tree builder aims at.
 
-Own checks, each seen to fail once on a deliberately bad input: floorplan and
-scan targets, placed design, Vt share and start utilization, four-state reset
-states (Icarus), scan shift through all 16 chains, clock insertion and skew,
-Liberty views against extracted timing, and the abutment check.
+Own checks, each seen to fail once on a deliberately bad input: floorplan
+(orientation and die aspect), placed design, Vt share and start utilization,
+four-state reset states (Icarus), scan shift through all 16 chains, clock
+insertion and skew, Liberty views against extracted timing at both ends, the
+hand-off package in plain OpenSTA, LEF against GDS, the abutment check and
+the clock estimate comparison.
 
 The block has one level, so flat timing across a hierarchy does not apply.
 
@@ -158,14 +166,15 @@ and Python 3 with NumPy and pytest.
 | command | what it does |
 |---|---|
 | `make test` | the test command, run by CI: model self-tests, `signoff run --only lock,design,bench,coverage,mutants` (coverage of 90% of lines and branches included), the four-state reset check, the column test, the flow through detailed placement, the floorplan, placed and Vt checks, `signoff run --early` on the placed database, and each check on a deliberately bad input |
-| `make signoff` | every stage from a clean checkout to the GDS and the hand-off views, then the full `signoff` run and every project check with its bad-input test; runs outside CI |
+| `make signoff` | every stage from a clean checkout to the GDS and the hand-off package, the worst-path excerpts and the clock estimate comparison, then the full `signoff` run beside every project check with its bad-input test; runs outside CI |
+| `make handoff` | GDS with bank abstracts, LEF, the early and late Liberty views at SS, TT and FF, netlist, SPEF and the standalone SDCs in `build/flow/handoff/`, checked in plain OpenSTA |
 | `make synth`, `make floorplan`, `make place`, `make timing` | the flow stages through placement, each saving a database in `build/flow/` |
-| `make scan-stitch`, `make cts`, `make grt`, `make drt`, `make eco`, `make names`, `make clock-eco`, `make fill`, `make final`, `make gds` | the stages after placement, each saving a database in `build/flow/` |
-| `make handoff` | GDS, LEF, the SS, TT and FF Liberty views, netlist, SPEF and SDCs in `build/flow/handoff/` |
-| `make check-floorplan`, `make check-placed`, `make check-vt` | floorplan and scan targets, macros, placement and supplies, Vt share and start utilization |
+| `make scan-stitch`, `make cts`, `make grt`, `make drt`, `make eco`, `make clock-eco`, `make fill`, `make final`, `make gds` | the stages after placement, each saving a database in `build/flow/` |
+| `make check-floorplan`, `make check-placed`, `make check-vt` | die aspect, grid and area, floorplan and scan targets, macros, placement and supplies, Vt share and start utilization |
 | `make check-reset-x`, `make check-scan-shift`, `make check-clock-tree` | four-state reset states, scan shift through every chain, clock insertion and skew |
-| `make views`, `make check-liberty` | the Liberty views and their comparison with extracted timing |
-| `make check-abutment` | two copies stacked north to south: cascade pins joined in drawn metal, nothing else at the edge, DRC deck on the shared edge |
+| `make views`, `make check-liberty` | the early and late Liberty views and their comparison with extracted timing at both ends of every port arc |
+| `make check-lef-gds`, `make check-abutment` | LEF size and pins against the hand-off GDS; two copies stacked north to south: cascade pins joined in drawn metal, nothing else at the edge, DRC deck on the shared edge |
+| `make worst-paths`, `make clock-estimate` | the five worst setup paths at SS and hold paths at FF; the tree stage's clock estimate against the final extraction, level by level |
 | `make picture`, `make layout-picture` | the placement and routed layout pictures |
 | `python3 model/gen_vectors.py --out tests/cases` | rebuilds the committed test vectors |
 | `bash tests/column/run_column.sh` | the column test alone |
