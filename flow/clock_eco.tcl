@@ -40,6 +40,45 @@ foreach scene {ss ff} {
 lassign [insertion] extracted_low extracted_high
 puts [format "CLOCK ECO extracted insertion %.1f to %.1f ps" $extracted_low $extracted_high]
 
+# SCAN INPUT BUFFERS
+# Each scan input buffer drives the first flip-flop of its chain, and the shortest of these paths missed hold
+# at FF by 3 ps in sign-off, against a capture clock 40 ps after the mean. The buffers take the RVT flavour
+# of the same footprint, which needs no new wires.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![string match scan_in_buffer_* [$inst getName]]} {
+    continue
+  }
+  if {[regsub {_L$} [[$inst getMaster] getName] _R slower] && [$db findMaster $slower] ne "NULL"} {
+    $inst swapMaster [$db findMaster $slower]
+    incr swapped
+  }
+}
+
+# A chain whose first flip-flop lies far from its port needs the LVT drive: in r17 the RVT buffer put 345 ps
+# of slew on a link of 179 um (Manhattan), over the 320 ps limit. A swap that puts any pin of its net over the limit is
+# taken back, judged on the extraction of the routed wires, which the swap does not change. This stage reads
+# that extraction from a session of its own (5_3_eco.spef), so the database it writes keeps the router's patches.
+set reverted 0
+sta::with_output_to_variable text [list report_check_types -max_slew -violators]
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
+  set pattern [string map {[ \\[ ] \\]} $pin]
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pattern]] -filter "direction == output"] {
+    set name [get_full_name [get_cells -of_objects $driver]]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [string match scan_in_buffer_* $name] &&
+        [regsub {_R$} [[$inst getMaster] getName] _L faster]} {
+      $inst swapMaster [$db findMaster $faster]
+      incr reverted
+    }
+  }
+}
+puts "CLOCK ECO scan input buffers swapped to RVT [expr {$swapped - $reverted}], kept at LVT for slew $reverted"
+sta::with_output_to_variable text [list report_check_types -max_slew -violators]
+puts "CLOCK ECO slew violators after the swap: [regexp -all -line {\(VIOLATED\)} $text]"
+puts $text
+
+
 # LIFT PER BUFFER
 # A new buffer's nets have no extracted parasitics, so the lift of each buffer is the change it makes on
 # placement estimates, before and after, added to the extracted window.

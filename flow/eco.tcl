@@ -90,49 +90,19 @@ if {$needed} {
   detailed_route -output_drc $reports/5_3_eco_drc.rpt -verbose 1
 }
 
+# The scan input buffers' RVT swap and its take-back moved to the clock stage (flow/clock_eco.tcl), which
+# judges them on an extraction made in a session of its own: extraction drops the router's patches, so a
+# database written after it in this session lost them (r18: 13,217 M2 minimum-area markers, 16 wires
+# missing from the GDS).
+report_design_area
+write_db $::env(STAGE_OUT)
+
 # TIMING AFTER THE ECO
+# Only after the database is written, for the same reason.
 if {$needed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::env(BUILD_DIR)/5_3_eco_after.spef
   read_parasitics $::env(BUILD_DIR)/5_3_eco_after.spef
+  violations after
 }
-
-
-# SCAN INPUT BUFFERS
-# Each scan input buffer drives the first flip-flop of its chain, and the shortest of these paths missed hold
-# at FF by 3 ps in sign-off, against a capture clock 40 ps after the mean. The buffers take the RVT flavour
-# of the same footprint, which needs no new wires.
-set swapped 0
-foreach inst [$block getInsts] {
-  if {![string match scan_in_buffer_* [$inst getName]]} {
-    continue
-  }
-  if {[regsub {_L$} [[$inst getMaster] getName] _R slower] && [$db findMaster $slower] ne "NULL"} {
-    $inst swapMaster [$db findMaster $slower]
-    incr swapped
-  }
-}
-
-# A chain whose first flip-flop lies far from its port needs the LVT drive: in r17 the RVT buffer put 345 ps
-# of slew on a link of 179 um (Manhattan), over the 320 ps limit. A swap that puts any pin of its net over the limit is
-# taken back, judged on the extraction of the routed wires, which the swap does not change.
-set reverted 0
-sta::with_output_to_variable text [list report_check_types -max_slew -violators]
-foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text] {
-  set pattern [string map {[ \\[ ] \\]} $pin]
-  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pattern]] -filter "direction == output"] {
-    set name [get_full_name [get_cells -of_objects $driver]]
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [string match scan_in_buffer_* $name] &&
-        [regsub {_R$} [[$inst getMaster] getName] _L faster]} {
-      $inst swapMaster [$db findMaster $faster]
-      incr reverted
-    }
-  }
-}
-puts "ECO scan input buffers swapped to RVT [expr {$swapped - $reverted}], kept at LVT for slew $reverted"
-
-violations after
-report_design_area
-write_db $::env(STAGE_OUT)
