@@ -83,11 +83,12 @@ Review of run r15
 
 Run r15 passed sign-off, but three of its results rested on work done after
 the stage that caused them. The findings below were fixed where each class of
-problem starts, and the clean-checkout ``make signoff`` of run r17 covers them.
-F2 remains open: r17's routed tree came out at 296.9 to 351.0 ps, 1.0 ps over
-the window, after four changes to the tree stage (``runs/r16``, ``runs/r17``),
-and stands in ``signoff/pending``. r17 also found F6, which made its sign-off
-run fail; its fix is committed but has not yet run in a clean ``make signoff``.
+problem starts. The clean-checkout ``make signoff`` of run r17 covered F1 and
+F3 to F5 and found F6; that of run r18 covered F2 (the routed tree inside the
+window, 284.2 to 335.7 ps, after five changes to the tree stage, ``runs/r16``
+to ``runs/r18``) and F6 (no slew violator), and found F7, which made its
+sign-off run fail. F7's fix is committed; a clean-checkout run of it is still
+to come, so release 1.0 is not made.
 
 ====  ==================================================  ========  ==================================================  ==============================
 #     failing case                                        severity  fix                                                 covered by
@@ -97,9 +98,11 @@ F1    die 102.114 x 200.340 um (1.962:1): only the core   medium    die exactly 
       shorter than the chip floorplan expects                       201.960 um, 20,394 um2                              1.96:1 die), r16, r17
 F2    the tree stage put the tree about 20 ps later than  high      every net of the tree marked as a clock net before  ``check-clock-tree`` on the
       its routed extraction (266.7 to 322.4 ps at SS),              each estimate; clock wire capacitance taken from    extracted final database,
-      and a BUFx12 ECO on the routed database (34                   the routed extraction; root delay set by the        r16, r17
-      minutes, 26.6 GB) had to lift it                              earliest register; bank feeds hung again by their
-                                                                    measured delay; the clock ECO kept as a guard
+      and a BUFx12 ECO on the routed database (34                   the routed extraction; root delay set by the        r16, r17 (1.0 ps over), r18
+      minutes, 26.6 GB) had to lift it                              earliest register; bank feeds hung again by their   (284.2 to 335.7 ps, passes)
+                                                                    measured delay; the window judged with the
+                                                                    offsets that r17 measured and the port buffer
+                                                                    chosen first; the clock ECO kept as a guard
 F3    the Liberty views carry the late clock-to-output    high      an early and a late view per corner, read with      ``check-liberty`` (both ends of
       only: the early one is up to 26.75 ps (SS), 18.99             ``read_liberty -min`` and ``-max``                  every port arc, fails on a
       ps (TT) and 13.67 ps (FF) lower, so hold at the                                                                   wrong early arc), r17
@@ -111,8 +114,13 @@ F4    one TIEHIx1 drove every set pin until the ECO       low       a tie cell p
       chain up to 19 buffers deep
 F5    runs gave slacks without the paths behind them      low       excerpts of the five worst setup paths (SS) and     ``make worst-paths``, r17
                                                                     hold paths (FF) on the final database
-F6    r17: the ECO stage's RVT swap of the scan input     high      a swap is taken back where any pin of its net       the ECO log; tried on r17's ECO
-      buffers put 345.3 ps of slew at SS on the 179 um              breaks the slew limit, judged on the extraction     database (no violator left, FF
-      link of chain 13 (limit 320 ps), and sign-off                 after the ECO route                                 hold +1.9 ps); no clean run yet
+F6    r17: the ECO stage's RVT swap of the scan input     high      a swap is taken back where any pin of its net       the ECO log; r18 (no slew
+      buffers put 345.3 ps of slew at SS on the 179 um              breaks the slew limit, judged on the extraction     violator)
+      link of chain 13 (limit 320 ps), and sign-off                 after the ECO route
       failed ``electrical`` on it
+F7    r18: the ECO stage of F6's fix extracted before     high      the ECO stage writes its database before any        sign-off ``routing``, ``drc``
+      writing its database, which drops the router's                extraction again; the swap and its take-back move   and ``lvs``; r18b (ECO stage
+      patches; sign-off then failed ``routing`` (13,217             to the clock stage, which reads the extraction of   on), a clean run to come
+      M2 minimum-area markers), ``drc`` and ``lvs`` (16             a session of its own
+      database wires missing from the GDS)
 ====  ==================================================  ========  ==================================================  ==============================

@@ -19,3 +19,4 @@ r14_make_signoff,signoff,15.4,0.0,0.8,,0,7545,53855
 r15_clock_eco,signoff,14.4,0.0,1.0,,0,7546,53856
 r16_tree_calibration,cts,,,,,,,
 r17_make_signoff,signoff,54.7,0.0,0.3,0,0,7460,53179
+r18_make_signoff,signoff,60.3,0.0,0.5,0,18907,7462,53201

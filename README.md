@@ -8,30 +8,29 @@ with a 16-bit phase correction and whole-sample slips, and realigns its lanes
 through eight 128 x 64 SRAM banks so that every output word starts on a pilot.
 Four copies abut in a column and add their correlation energies over a cascade.
 
-**Release 1.0 is not made yet.** Its candidate run, r17, was `make signoff`
-in a clean clone of commit `4800f14`, with an empty HOME and an empty build
-folder (276 minutes on 6 threads, 12 for routing and 8 for `signoff`). It
-built every stage to the GDS and the hand-off package in one piece, and
-`signoff` gave `SIGNOFF FAIL` on one pin: the SI pin of chain 13's first
-flip-flop at 345.3 ps of slew at SS against 320 ps, after the ECO stage
-swapped that chain's scan input buffer to RVT. The project's clock tree check
-also failed, at 296.9 to 351.0 ps against 280 to 350 ps. Every other sign-off
-check passed, and 16 of the 19 own checks and bad-input tests; the other two
-failures were the broken-chain and the late-as-early Liberty bad-input tests,
-on layout-specific steps in their own scripts, and with those scripts fixed
-(commit `ee94b24`) both pass on r17's database. The causes of the two misses
-are fixed in later commits (`a550560` for the clock window, `15b655a` for the
-slew), which have not yet run in one piece; both misses stand in
-`signoff/pending`. `make handoff`, meant to follow, did not run after the
-failed `make signoff`, which had already written and checked the package.
-Every figure below comes from r17 unless the table names another run; the
-commits after `4800f14` change the tree stage, the ECO stage, two bad-input
-tests and the records.
+**Release 1.0 is not made yet.** Its latest candidate run, r18, was `make
+signoff` in a clean clone of commit `c5e70ca`, with an empty HOME and an empty
+build folder (246 minutes on 6 threads, 12 for routing and 8 for `signoff`).
+It built every stage to the GDS and the hand-off package in one piece, and
+every own check and bad-input test passed, the clock tree check included: the
+routed tree landed at 284.2 to 335.7 ps against 280 to 350 ps, as the tree
+stage predicted. `signoff` gave `SIGNOFF FAIL` on `routing`, `drc` and `lvs`
+(13,217 M2 minimum-area markers among others, and 16 database wires missing
+from the GDS) and on `electrical`, where it asks for the removal of the
+pending row for r17's slew miss, under which nothing failed any more. The
+cause of the routing failure is in the ECO stage: the slew fix of `15b655a`
+extracted inside the ECO session before writing its database, and extraction
+drops the router's patches. Commit `2eac7cb` writes the database first and
+moves the scan input buffers' swap to the clock stage; its clean-checkout run
+is still to come. Every figure below comes from r18 unless the table names
+another run; r18's figures on timing, power and IR are from a database that
+had lost the patches, which change no connection.
 
 <img src="doc/images/layout.png" width="250" alt="routed tadley_pfs">
 
 The picture shows the routed block (100.980 x 201.960 um die, exactly 2:1),
-drawn by `make layout-picture` from the final GDS of run r17, metal only: M2
+drawn by `make layout-picture` from the final GDS of run r17 (the GDS of r18
+lacks the router's patches), metal only: M2
 blue, M3 green, M4 orange, M5 red, M6 purple and M7 teal. The bank block in the
 middle is crossed by the M6 read and write nets and the M5 and M6 supply
 straps.
@@ -45,36 +44,36 @@ short report excerpts in `runs/excerpts/`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off verdict, `func` and `shift`, SS, TT and FF, extracted | `SIGNOFF PASS` | `SIGNOFF FAIL`: 27 checks passed, `electrical` failed on 1 pin (345.3 ps against 320 ps at SS); `SIGNOFF PASS` last in r15 on the earlier outline | r17 |
-| `make signoff` in one piece from a clean clone | every stage, `signoff` and every own check pass | ran in one piece in 276 minutes; `signoff`, `check-clock-tree` and two bad-input tests failed | r17 |
-| die outline | exactly 2:1 | 100.980 x 201.960 um, 2.0000:1 | r17, `make check-floorplan` |
-| die area (goal) | at most 20,500 um2 | 20,393.9 um2 | r17, sign-off `goals` |
-| setup slack, every mode and corner | at least 0 | +54.7 ps (`func` at SS, `smp_in_valid` into the dwell counter) | r17 |
-| hold slack, every mode and corner | at least 0 | +0.3 ps (FF, `casc_dec_in_phase[1]` into the cascade) | r17 |
-| core clock insertion and skew at SS, extracted | 280 to 350 ps, 80 ps | 296.9 to 351.0 ps, 54.1 ps: 1.0 ps over (pending) | r17, `make check-clock-tree` |
-| bank clock pins at SS | early in the window, about 285 ps | 302.1 to 332.3 ps, still ahead of their launching registers (pending) | r17 |
-| clock estimate against extraction | recorded by level | tree stage estimate 8.5 to 10.6 ps early on average at every level | r17, `make clock-estimate` |
-| clock ECO on the routed database | none, or a guard that changes nothing | guard only; it changed nothing | r17 |
-| throughput (`bench_words_per_cycle`) | 1.0 word per cycle | 1.000 | r17 |
-| lock from reset, clean pilots (`bench_lock_cycles`) | at most 20,000 cycles | 4,155 | r17 |
+| sign-off verdict, `func` and `shift`, SS, TT and FF, extracted | `SIGNOFF PASS` | `SIGNOFF FAIL`: 24 checks passed; `routing`, `drc` and `lvs` failed on the router's patches lost in the ECO stage, `electrical` on a pending row with nothing under it (r17: `electrical` on 1 pin at 345.3 ps against 320 ps); `SIGNOFF PASS` last in r15 on the earlier outline | r18 |
+| `make signoff` in one piece from a clean clone | every stage, `signoff` and every own check pass | ran in one piece in 246 minutes; every own check and bad-input test passed, `signoff` failed | r18 |
+| die outline | exactly 2:1 | 100.980 x 201.960 um, 2.0000:1 | r18, `make check-floorplan` |
+| die area (goal) | at most 20,500 um2 | 20,393.9 um2 | r18, sign-off `goals` |
+| setup slack, every mode and corner | at least 0 | +60.3 ps (`func` at SS, `smp_in_valid` into the dwell counter) | r18 |
+| hold slack, every mode and corner | at least 0 | +0.5 ps (FF, `casc_dec_in_phase[5]` into the cascade) | r18 |
+| core clock insertion and skew at SS, extracted | 280 to 350 ps, 80 ps | 284.2 to 335.7 ps, 51.6 ps, as the tree stage predicted (283.5 to 337.4 ps); r17: 296.9 to 351.0 ps | r18, `make check-clock-tree` |
+| bank clock pins at SS | early in the window, about 285 ps | 287.2 to 317.6 ps (mean 301.0 ps, leaf registers 306.9 ps), ahead of their launching registers (pending) | r18 |
+| clock estimate against extraction | recorded by level | tree stage estimate 6.9 to 9.9 ps early on average at every level, taken into the window step | r18, `make clock-estimate` |
+| clock ECO on the routed database | none, or a guard that changes nothing | guard only; it changed nothing | r18 |
+| throughput (`bench_words_per_cycle`) | 1.0 word per cycle | 1.000 | r18 |
+| lock from reset, clean pilots (`bench_lock_cycles`) | at most 20,000 cycles | 4,155 | r18 |
 | column of four locks, relocks after one reset | within 20,000 cycles | 4,473 and 4,453 | `tests/column` |
 | data latency | at most 10 + D cycles | D + 6 (D + 7 behind an extra word) | bench assertion |
 | cascade latency per copy | exactly 2 cycles each way | 2 | bench assertion |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r17 |
-| RTL line and branch coverage | 90% | 98.4%, 97.1% | r17, and in CI |
-| utilization at start | 48% | 47.98% | r17, `make check-floorplan` |
-| SLVT share | at most 35% of cells | 12.1% (placed) | r17, `make check-vt` |
-| cells | about 50,000 planned, corrected to 44,000 | 44,100 logic cells, 53,179 placed | r17 |
-| scan chains, final netlist | 16 (15 on `clk`, 1 on `pclk`) | 16 chains, 241 to 546 long; shift simulation passes | r17, `make check-scan-shift` |
-| `scan_en` and `test_mode` trees | planned, depth and delay recorded | 6 levels, 322 buffers, 475 to 588 ps (estimate); 3 levels, 5 buffers | r17 |
-| global route overflow | 0 | 0 on every layer | r17 |
-| router violations, DRC deck | 0 | 0 and 0 (19,427 markers in rules that stock blocks also break) | r17 |
-| static IR drop | 2% per rail | 1.26% (8.8 mV) | r17 |
-| power on the workload | reported | 73.0 mW (banks 44.3, clock 7.3) | r17 |
-| Liberty views against extracted timing | within 5 ps at both ends of every port arc | worst 0.53 ps over 5,276 arcs (late and early pair) at each of SS, TT and FF; 0 over 5 ps | r17, `make check-liberty` |
-| hand-off package | GDS, LEF, views, netlist, SPEF, SDC, checked | written and checked in plain OpenSTA; one nominal SPEF for all corners (pending) | r17, `make handoff` |
-| LEF against GDS | SIZE and every pin on drawn metal | SIZE 100.98 x 201.96 um equals the GDS boundary; 1,344 pin shapes of 1,328 pins checked against drawn metal, all pass | r17, `make check-lef-gds` |
-| abutment of two copies | every cascade pin joined, no new DRC marker | 80 of 80 joined in drawn metal, nothing else at the edge; no new DRC marker in a 6 um band each side of the edge (5,130 markers in the band of one copy and the same 5,130 in the pair) | r17, `make check-abutment` |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r17 (`mutants` passed again in r18) |
+| RTL line and branch coverage | 90% | 98.4%, 97.1% | r17 (`coverage` passed again in r18), and in CI |
+| utilization at start | 48% | 47.98% | r18, `make check-floorplan` |
+| SLVT share | at most 35% of cells | 12.1% (placed) | r18, `make check-vt` |
+| cells | about 50,000 planned, corrected to 44,000 | 44,100 logic cells, 53,201 placed | r18 |
+| scan chains, final netlist | 16 (15 on `clk`, 1 on `pclk`) | 16 chains, 241 to 546 long; shift simulation passes | r18, `make check-scan-shift` |
+| `scan_en` and `test_mode` trees | planned, depth and delay recorded | 6 levels, 322 buffers, 475 to 588 ps (estimate); 3 levels, 5 buffers | r18 |
+| global route overflow | 0 | 0 on every layer | r18 |
+| router violations, DRC deck | 0 | r18: 0 in the router and the ECO route, but 18,907 markers in sign-off's `routing` and 13,210 in the deck after the ECO stage lost the router's patches; r17: 0 and 0 (19,427 markers in rules that stock blocks also break) | r18, r17 |
+| static IR drop | 2% per rail | 1.26% (8.8 mV) | r18 |
+| power on the workload | reported | 73.0 mW (banks 44.3, clock 7.3) | r18 |
+| Liberty views against extracted timing | within 5 ps at both ends of every port arc | worst 0.57 ps over 5,276 arcs (late and early pair) at each of SS, TT and FF; 0 over 5 ps | r18, `make check-liberty` |
+| hand-off package | GDS, LEF, views, netlist, SPEF, SDC, checked | written and checked in plain OpenSTA; one nominal SPEF for all corners (pending); r18's package carries the GDS without the router's patches | r17, r18 |
+| LEF against GDS | SIZE and every pin on drawn metal | SIZE 100.98 x 201.96 um equals the GDS boundary; 1,344 pin shapes of 1,328 pins checked against drawn metal, all pass | r17 (passed again in r18), `make check-lef-gds` |
+| abutment of two copies | every cascade pin joined, no new DRC marker | 80 of 80 joined in drawn metal, nothing else at the edge; no new DRC marker in a 6 um band each side of the edge (5,130 markers in the band of one copy and the same 5,130 in the pair) | r17 (passed again in r18 with 6,827 markers in the band of each, the patches missing), `make check-abutment` |
 
 The count at `HYPOTHESES` = 32, the largest legal value, is about 12% short of
 the 50,000-cell estimate, so the planned size in the plan was corrected to about
@@ -85,7 +84,7 @@ the 50,000-cell estimate, so the planned size in the plan was corrected to about
 Closed:
 
 - the specification, interface, integration notes and review table (R1 to
-  R14, S1 to S6 and F1 to F6, each with its test or run), and the RTL freeze
+  R14, S1 to S6 and F1 to F7, each with its test or run), and the RTL freeze
   with its outline;
 - the reference model, the RTL, its testbench (11 runs), the column test,
   coverage and mutants;
@@ -97,6 +96,13 @@ Closed:
   clock pins on the register tree, global route with no overflow, detailed
   route with no marker, a hold ECO on the routed database, and the clock guard,
   which changed nothing;
+- the clock insertion window: the routed, extracted tree of r18 at 284.2 to
+  335.7 ps with 51.6 ps of skew, without a rescue buffer, where the tree
+  stage predicted it (283.5 to 337.4 ps), after five changes to the tree stage
+  (`runs/r16_tree_calibration.rst` to `runs/r18_make_signoff.rst`); the margin
+  is 4.2 ps at the low end and 14.3 ps at the high end;
+- the slew miss of r17: with the take-back of the scan input buffers' swap,
+  r18 has no pin over the slew limit;
 - the hand-off package (`make handoff`): GDS with bank abstracts, LEF, early
   and late Liberty views at SS, TT and FF, netlist, SPEF and standalone SDCs,
   with the LEF-against-GDS check, the abutment check on the hand-off GDS and
@@ -110,22 +116,16 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- `SIGNOFF PASS` on a clean-checkout `make signoff`: r17 failed `electrical`
-  on one pin, 345.3 ps against 320 ps at SS, caused by the ECO stage's RVT swap
-  of a scan input buffer on a 179 um link. Commit `15b655a` takes such a swap
-  back; on r17's ECO database it leaves no slew violator;
-- the clock insertion window: 296.9 to 351.0 ps on r17's extraction. Four
-  changes to the tree stage missed it (`runs/r16_tree_calibration.rst`,
-  `runs/r17_make_signoff.rst`): what limits it is a 55 ps spread as the check
-  measures it, inside a 70 ps window, against an estimate that reads the long
-  root and tap nets 8 to 9 ps early, and a port delay step of at least
-  13.7 ps. Commit `a550560` judges the window with the measured offsets and
-  chooses the port buffer first; on r17's tree it predicts 283.5 to 337.4 ps;
-- the bank clock pins at 302.1 to 332.3 ps rather than about 285 ps;
+- `SIGNOFF PASS` on a clean-checkout `make signoff`, and with it release 1.0:
+  r18 failed `routing`, `drc` and `lvs` because the ECO stage of `15b655a`
+  extracted before writing its database and so lost the router's patches
+  (F7), and `electrical` on the pending row of the slew miss it had fixed.
+  Commit `2eac7cb` writes the ECO database before any extraction and judges
+  the scan input buffers' swap in the clock stage; its clean-checkout run is
+  still to come (r18b, below, reruns it from the ECO stage on r18's build);
+- the bank clock pins at 287.2 to 317.6 ps rather than about 285 ps;
 - one nominal SPEF for SS, TT and FF: the kit's extraction has one RC model
-  and no corner factors;
-- release 1.0, which waits for a clean-checkout `make signoff` with
-  `SIGNOFF PASS` and every own check passing.
+  and no corner factors.
 
 Seen and left alone:
 
