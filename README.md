@@ -21,9 +21,12 @@ pending row for r17's slew miss, under which nothing failed any more. The
 cause of the routing failure is in the ECO stage: the slew fix of `15b655a`
 extracted inside the ECO session before writing its database, and extraction
 drops the router's patches. Commit `2eac7cb` writes the database first and
-moves the scan input buffers' swap to the clock stage; its clean-checkout run
-is still to come. Every figure below comes from r18 unless the table names
-another run; r18's figures on timing, power and IR are from a database that
+moves the scan input buffers' swap to the clock stage. Rerun from the ECO
+stage on in r18's clone and build folder (r18b, not a clean checkout),
+`signoff` gave `SIGNOFF PASS` (28 checks passed) with the same timing, power
+and IR figures; the clean-checkout run of that commit, which release 1.0
+needs, is still to come. Every figure below comes from r18 or r18b as the
+table names; r18's figures on timing, power and IR are from a database that
 had lost the patches, which change no connection.
 
 <img src="doc/images/layout.png" width="250" alt="routed tadley_pfs">
@@ -44,7 +47,7 @@ short report excerpts in `runs/excerpts/`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off verdict, `func` and `shift`, SS, TT and FF, extracted | `SIGNOFF PASS` | `SIGNOFF FAIL`: 24 checks passed; `routing`, `drc` and `lvs` failed on the router's patches lost in the ECO stage, `electrical` on a pending row with nothing under it (r17: `electrical` on 1 pin at 345.3 ps against 320 ps); `SIGNOFF PASS` last in r15 on the earlier outline | r18 |
+| sign-off verdict, `func` and `shift`, SS, TT and FF, extracted | `SIGNOFF PASS` | r18b (ECO stage on, not a clean checkout): `SIGNOFF PASS`, 28 checks passed. r18 (clean checkout): `SIGNOFF FAIL`, `routing`, `drc` and `lvs` on the router's patches lost in the ECO stage, `electrical` on a pending row with nothing under it | r18b, r18 |
 | `make signoff` in one piece from a clean clone | every stage, `signoff` and every own check pass | ran in one piece in 246 minutes; every own check and bad-input test passed, `signoff` failed | r18 |
 | die outline | exactly 2:1 | 100.980 x 201.960 um, 2.0000:1 | r18, `make check-floorplan` |
 | die area (goal) | at most 20,500 um2 | 20,393.9 um2 | r18, sign-off `goals` |
@@ -67,7 +70,7 @@ short report excerpts in `runs/excerpts/`).
 | scan chains, final netlist | 16 (15 on `clk`, 1 on `pclk`) | 16 chains, 241 to 546 long; shift simulation passes | r18, `make check-scan-shift` |
 | `scan_en` and `test_mode` trees | planned, depth and delay recorded | 6 levels, 322 buffers, 475 to 588 ps (estimate); 3 levels, 5 buffers | r18 |
 | global route overflow | 0 | 0 on every layer | r18 |
-| router violations, DRC deck | 0 | r18: 0 in the router and the ECO route, but 18,907 markers in sign-off's `routing` and 13,210 in the deck after the ECO stage lost the router's patches; r17: 0 and 0 (19,427 markers in rules that stock blocks also break) | r18, r17 |
+| router violations, DRC deck | 0 | r18b: 0 and 0 (sign-off `routing` and `drc` pass); r18: 18,907 markers in sign-off's `routing` and 13,210 in the deck after the ECO stage lost the router's patches | r18b, r18 |
 | static IR drop | 2% per rail | 1.26% (8.8 mV) | r18 |
 | power on the workload | reported | 73.0 mW (banks 44.3, clock 7.3) | r18 |
 | Liberty views against extracted timing | within 5 ps at both ends of every port arc | worst 0.57 ps over 5,276 arcs (late and early pair) at each of SS, TT and FF; 0 over 5 ps | r18, `make check-liberty` |
@@ -121,8 +124,9 @@ Open (each in `signoff/pending` with its figure):
   extracted before writing its database and so lost the router's patches
   (F7), and `electrical` on the pending row of the slew miss it had fixed.
   Commit `2eac7cb` writes the ECO database before any extraction and judges
-  the scan input buffers' swap in the clock stage; its clean-checkout run is
-  still to come (r18b, below, reruns it from the ECO stage on r18's build);
+  the scan input buffers' swap in the clock stage; rerun from the ECO stage on
+  r18's build (r18b) it gives `SIGNOFF PASS`, but its clean-checkout run, with
+  every own check, is still to come;
 - the bank clock pins at 287.2 to 317.6 ps rather than about 285 ps;
 - one nominal SPEF for SS, TT and FF: the kit's extraction has one RC model
   and no corner factors.
