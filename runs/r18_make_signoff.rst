@@ -201,11 +201,10 @@ The ECO route ended with 0 violations. ``signoff`` then passed every check
 
 with the same figures as r18 on timing, power and IR (setup +60.3 ps at SS,
 hold +0.5 ps at FF, 73.0 mW, 1.26%), since the patches change no connection.
-This confirms F7's cause and fix. When this record was written, ``make
-signoff`` of r18b had passed check-floorplan, check-placed, check-vt,
-check-reset-x, check-scan-shift, check-clock-tree and check-liberty, and was
-still running the abutment check, the LEF-against-GDS check and the bad-input
-tests; their outcome is not part of this record.
+This confirms F7's cause and fix. Every own check and bad-input test passed
+as well (the same 19 lines as r18's, all ``PASSED``), ``make signoff`` ended
+with ``signoff: 0 failed`` at 22:42 UTC, and ``make handoff`` followed with
+status 0. The layout picture in the README is drawn from r18b's GDS.
 
 ``runs/runs.csv`` carries, in its ``drc`` column, sign-off's ``routing``
 markers: 18,907 for r18 and 0 for r18b.

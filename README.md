@@ -24,16 +24,17 @@ drops the router's patches. Commit `2eac7cb` writes the database first and
 moves the scan input buffers' swap to the clock stage. Rerun from the ECO
 stage on in r18's clone and build folder (r18b, not a clean checkout),
 `signoff` gave `SIGNOFF PASS` (28 checks passed) with the same timing, power
-and IR figures; the clean-checkout run of that commit, which release 1.0
-needs, is still to come. Every figure below comes from r18 or r18b as the
+and IR figures, every own check and bad-input test passed, and `make handoff`
+ran; the clean-checkout run of that commit, which release 1.0 needs, is still
+to come. Every figure below comes from r18 or r18b as the
 table names; r18's figures on timing, power and IR are from a database that
 had lost the patches, which change no connection.
 
 <img src="doc/images/layout.png" width="250" alt="routed tadley_pfs">
 
 The picture shows the routed block (100.980 x 201.960 um die, exactly 2:1),
-drawn by `make layout-picture` from the final GDS of run r17 (the GDS of r18
-lacks the router's patches), metal only: M2
+drawn by `make layout-picture` from the final GDS of run r18b (commit
+`8f81cb9`, rebuilt from the ECO stage on), metal only: M2
 blue, M3 green, M4 orange, M5 red, M6 purple and M7 teal. The bank block in the
 middle is crossed by the M6 read and write nets and the M5 and M6 supply
 straps.
@@ -125,8 +126,8 @@ Open (each in `signoff/pending` with its figure):
   (F7), and `electrical` on the pending row of the slew miss it had fixed.
   Commit `2eac7cb` writes the ECO database before any extraction and judges
   the scan input buffers' swap in the clock stage; rerun from the ECO stage on
-  r18's build (r18b) it gives `SIGNOFF PASS`, but its clean-checkout run, with
-  every own check, is still to come;
+  r18's build (r18b) it gives `SIGNOFF PASS` with every own check passing,
+  but its clean-checkout run is still to come;
 - the bank clock pins at 287.2 to 317.6 ps rather than about 285 ps;
 - one nominal SPEF for SS, TT and FF: the kit's extraction has one RC model
   and no corner factors.
