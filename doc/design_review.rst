@@ -88,8 +88,9 @@ F3 to F5 and found F6; that of run r18 covered F2 (the routed tree inside the
 window, 284.2 to 335.7 ps, after five changes to the tree stage, ``runs/r16``
 to ``runs/r18``) and F6 (no slew violator), and found F7, which made its
 sign-off run fail. F7's fix, rerun from the ECO stage on r18's build (r18b),
-gives ``SIGNOFF PASS``; a clean-checkout run of it is still to come, so
-release 1.0 is not made.
+gave ``SIGNOFF PASS``, and the clean-checkout ``make signoff`` of run r19
+(commit ``f2dc7d4``, release 1.0) gave ``SIGNOFF PASS`` with every own check
+passing, so F1 to F7 are all covered by a clean-checkout run.
 
 ====  ==================================================  ========  ==================================================  ==============================
 #     failing case                                        severity  fix                                                 covered by
@@ -121,7 +122,7 @@ F6    r17: the ECO stage's RVT swap of the scan input     high      a swap is ta
       failed ``electrical`` on it
 F7    r18: the ECO stage of F6's fix extracted before     high      the ECO stage writes its database before any        sign-off ``routing``, ``drc``
       writing its database, which drops the router's                extraction again; the swap and its take-back move   and ``lvs``; r18b (ECO stage
-      patches; sign-off then failed ``routing`` (13,217             to the clock stage, which reads the extraction of   on, passes)
-      M2 minimum-area markers), ``drc`` and ``lvs`` (16             a session of its own
+      patches; sign-off then failed ``routing`` (13,217             to the clock stage, which reads the extraction of   on, passes), r19 (clean
+      M2 minimum-area markers), ``drc`` and ``lvs`` (16             a session of its own                                checkout, passes)
       database wires missing from the GDS)
 ====  ==================================================  ========  ==================================================  ==============================

@@ -92,16 +92,17 @@ Clock and timing
 ----------------
 
 * ``clk`` must reach the block's registers 280 to 350 ps after its port at SS.
-  The final layout of run r18 gives 284.2 to 335.7 ps with 51.6 ps of skew
-  (166.2 to 204.8 ps at FF), and the bank clock pins sit at 287.2 to
-  317.6 ps, ahead of the registers that launch their inputs. ``pclk`` runs at
+  The final layout of release 1.0 (run r19, the same as r18) gives 284.2 to
+  335.7 ps with 51.6 ps of skew (166.2 to 204.8 ps at FF), and the bank clock
+  pins sit at 287.2 to 317.6 ps, ahead of the registers that launch their
+  inputs. ``pclk`` runs at
   100 MHz, asynchronous to ``clk``.
 * Port budgets count from the mean clock arrival at the block's registers,
-  which sign-off reads on the final layout of r18 as 307.2 ps at SS, 227.1 ps
+  which sign-off reads on the final layout of r19 as 307.2 ps at SS, 227.1 ps
   at TT and 182.1 ps at FF for ``clk``. The hand-off SDCs name one register
   whose clock pin is within 0.2 ps of that mean at SS, TT and FF
   (``u_peak_timing.greater_energy[5]`` for ``clk`` and
-  ``u_apb_registers.snapshot[103]`` for ``pclk`` on r18; the script chooses
+  ``u_apb_registers.snapshot[103]`` for ``pclk`` on r18 and r19; the script chooses
   it again on each layout and names it in the SDC's header). The chip's
   clock tree must balance the resampler and equalizer registers that face the
   block to that arrival, and any offset between them comes out of the
@@ -135,8 +136,8 @@ For hold at the shared edge, the cascade outputs hold for 25 ps after the
 driving copy's mean clock arrival (minimum output delay -25 ps), and the inputs
 need nothing after the receiving copy's (minimum input delay 0). Hold is
 therefore met while the receiving copy's clock port is at most 25 ps later than
-the driving copy's. On the final layout of r18 at FF the cascade has 13.1 ps of hold
-slack beyond those 25 ps at its outputs and 0.5 ps at its inputs, after the
+the driving copy's. On the final layout of r19 at FF the cascade has 13.1 ps of
+hold slack beyond those 25 ps at its outputs and 0.5 ps at its inputs, after the
 8 ps hold uncertainty (sign-off's ``output_hold`` and ``hold`` items).
 
 Supply
@@ -151,7 +152,7 @@ VSS at y = 15 + 20k um, 90 points a rail (``signoff/tadley_pfs.power.toml``,
 written by ``make power-sources``). The figure below holds for a chip grid at
 least that dense.
 
-The drop inside the block is 1.26% (8.8 mV, runs r17 and r18) against the block's own limit of 2%
+The drop inside the block is 1.26% (8.8 mV, runs r17, r18 and r19) against the block's own limit of 2%
 per rail, and the drop in the chip grid above M7 comes on top of it. This is an
 estimate. The sign-off takes the bank power from the SRAM Liberty, about 5.5 mW a
 bank on the workload (44.3 of the block's 73.0 mW), above the 4 mW per SRAM that

@@ -195,26 +195,26 @@ Worst paths
 ``make worst-paths`` (``runs/excerpts/worst_paths_r17.txt``), func, final
 database and extraction:
 
-=========  ========  ============================================================  ==========================================
-path       slack     from, to                                                      what limits it
-=========  ========  ============================================================  ==========================================
-setup SS   +54.0     ``smp_in_valid`` to ``dwell_index[5]``, 7 cells               the 450 ps input budget; the port fans
-                                                                                   out to the dwell and word counters
-                                                                                   through three buffers before any register
-setup SS   +60.4     ``smp_in_valid`` to ``word_number[4]``, 7 cells               the same
-setup SS   +67.1     ``smp_in_valid`` to ``dwell_index[2]``, 7 cells               the same
-setup SS   +69.0     ``sum_in_energy[0]`` to ``casc_sum_out_energy[34]``, 18 cells  the cascade's energy add in one cycle
-setup SS   +70.4     ``smp_in_valid`` to ``dwell_index[3]``, 6 cells               the same as the first
-hold FF    +0.6      ``casc_dec_in_phase[1]`` to ``arrival_phase[1]``, 2 cells     no hold budget at the cascade input
-                                                                                   (minimum input delay 0) against a capture
-                                                                                   clock 30.4 ps after the mean arrival
-hold FF    +1.1      ``casc_dec_in_phase[5]`` to ``arrival_phase[5]``, 2 cells     the same
-hold FF    +1.9      correlator ``sample[15]`` to shadow ``group_i[76]`` SI        a scan link with no cell between, with
-                                                                                   21.8 ps of clock skew
-hold FF    +2.2      shadow ``group_i[34]`` to ``accumulator_i[79]`` SI            a scan link across clock gate branches,
-                                                                                   42.0 ps of skew
-hold FF    +2.2      bank 5 ``write_data[61]`` to the bank's ``wdata_in[61]``      the bank's 50 ps hold
-=========  ========  ============================================================  ==========================================
+=========  ========  ==============================================================  ==========================================
+path       slack     from, to                                                        what limits it
+=========  ========  ==============================================================  ==========================================
+setup SS   +54.0     ``smp_in_valid`` to ``dwell_index[5]``, 7 cells                 the 450 ps input budget; the port fans
+                                                                                     out to the dwell and word counters
+                                                                                     through three buffers before any register
+setup SS   +60.4     ``smp_in_valid`` to ``word_number[4]``, 7 cells                 the same
+setup SS   +67.1     ``smp_in_valid`` to ``dwell_index[2]``, 7 cells                 the same
+setup SS   +69.0     ``sum_in_energy[0]`` to ``casc_sum_out_energy[34]``, 18 cells   the cascade's energy add in one cycle
+setup SS   +70.4     ``smp_in_valid`` to ``dwell_index[3]``, 6 cells                 the same as the first
+hold FF    +0.6      ``casc_dec_in_phase[1]`` to ``arrival_phase[1]``, 2 cells       no hold budget at the cascade input
+                                                                                     (minimum input delay 0) against a capture
+                                                                                     clock 30.4 ps after the mean arrival
+hold FF    +1.1      ``casc_dec_in_phase[5]`` to ``arrival_phase[5]``, 2 cells       the same
+hold FF    +1.9      correlator ``sample[15]`` to shadow ``group_i[76]`` SI          a scan link with no cell between, with
+                                                                                     21.8 ps of clock skew
+hold FF    +2.2      shadow ``group_i[34]`` to ``accumulator_i[79]`` SI              a scan link across clock gate branches,
+                                                                                     42.0 ps of skew
+hold FF    +2.2      bank 5 ``write_data[61]`` to the bank's ``wdata_in[61]``        the bank's 50 ps hold
+=========  ========  ==============================================================  ==========================================
 
 The worst-path figures are OpenROAD's on the flow's extraction; sign-off's own
 extraction gives +0.3 ps for the first hold path.

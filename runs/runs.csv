@@ -21,3 +21,4 @@ r16_tree_calibration,cts,,,,,,,
 r17_make_signoff,signoff,54.7,0.0,0.3,0,0,7460,53179
 r18_make_signoff,signoff,60.3,0.0,0.5,0,18907,7462,53201
 r18b_eco_rerun,signoff,60.3,0.0,0.5,0,0,7462,53201
+r19_make_signoff,signoff,60.3,0.0,0.5,0,0,7462,53201
