@@ -70,3 +70,13 @@ margin case of ``runs/r21_second_route.rst`` on this solution. The first own
 checks passed (check-floorplan, check-placed, check-vt, check-reset-x,
 check-scan-shift, then check-clock-tree and check-liberty by 17:51 UTC) while the rest, ``signoff`` and ``make
 handoff`` were still running.
+
+End of the run
+--------------
+
+The session's machine was replaced while ``signoff``, the remaining own
+checks and ``make handoff`` were still running, which ended the run; its
+build folder did not carry over. ``make signoff`` and ``make handoff`` gave
+no exit status, so r23 is not a release run. Its figures through the final
+stage stand as recorded above. The release run of 1.0.1 was started again
+as r24 (``runs/r24_release_1_0_1.rst``).
