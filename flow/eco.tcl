@@ -5,6 +5,9 @@ lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set reports $::env(BUILD_DIR)/reports
 source $::env(FLOW_DIR)/eco_route.tcl
+# Margins of the ECO's electrical repair, in percent of each pin's slew and capacitance limits.
+set ::eco_slew_margin 5
+set ::eco_cap_margin 5
 
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
 proc read_parasitics {spef} {
@@ -40,9 +43,17 @@ if {$needed} {
   set pin_counts [eco_pin_counts]
 
   # REPAIR
+  # The electrical repair keeps a margin below the slew and capacitance limits, and runs again after the hold
+  # repair, whose buffers load the nets that they split; the hold repair then runs once more. Without them, r24
+  # (the routed database of r20) left 12 pins over the 320 ps slew limit at SS after its ECO route: two nets
+  # that had stood at 318.6 and 317.0 ps before the ECO (the scan input link scan_in_buffered_13, 179 um from
+  # its BUFx2, and the 68 loads of a BUFx5) rose to 331.3 and 324.5 ps with the new wires beside them. The
+  # routed database had 80 pins within 5% of the limit.
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
   repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin 2
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
   repair_timing -hold -hold_margin 2
 
   # LEGALISATION OF THE NEW AND RESIZED CELLS ALONE (flow/eco_route.tcl)
