@@ -79,4 +79,5 @@ checks and ``make handoff`` were still running, which ended the run; its
 build folder did not carry over. ``make signoff`` and ``make handoff`` gave
 no exit status, so r23 is not a release run. Its figures through the final
 stage stand as recorded above. The release run of 1.0.1 was started again
-as r24 (``runs/r24_release_1_0_1.rst``).
+as r24 (``runs/r24_release_slew.rst``) and, after a fix to the ECO, as r25
+(``runs/r25_release_1_0_1.rst``).

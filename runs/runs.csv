@@ -27,3 +27,4 @@ r20_second_host,drt,,,,,0,,
 r20_second_host,eco_failed,57.5,0.0,-3.9,,,,
 r22_release_interfered,eco,57.6,,1.0,,0,,56536
 r23_release_1_0_1,final,57.6,0.0,1.0,,0,,56536
+r24_release_slew,signoff_failed,54.2,0.0,0.1,,0,,56521
