@@ -425,8 +425,9 @@ second-route: second-route-seed
 # ECO SCRIPT TESTS
 # The DRT-1231 recovery of flow/eco_route.tcl with a stand-in router that fails once and then three times, and its
 # pin access check on a changed flip-flop whose D pin has no access point (a stand-in for the router's pin access
-# clears it), which must fail on that pin alone, and which must pass in a second round once the flip-flop has moved
-# (the stand-in then gives the access points back).
+# clears it), which must fail on that pin alone (one per-pin FAIL line, naming that pin; the error that stops the
+# check repeats the words PIN ACCESS FAIL, which an earlier count of 1 took for a second pin), and which must pass in
+# a second round once the flip-flop has moved (the stand-in then gives the access points back).
 ECO_TEST_DB ?= $(BUILD)/5_3_eco.odb
 .PHONY: check-eco-recovery check-pin-access-negative
 check-eco-recovery: $(ECO_TEST_DB) | $(CHECK_BUILD)
@@ -439,8 +440,10 @@ check-pin-access-negative: $(ECO_TEST_DB) | $(CHECK_BUILD)
 	if STAGE_IN=$(abspath $<) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) tests/eco/blocked_pin.tcl \
 	  > $(CHECK_BUILD)/negative_pin_access.log 2>&1; then \
 	  echo "the ECO's pin access check passed a pin under obstructions"; exit 1; fi
-	grep "PIN ACCESS FAIL" $(CHECK_BUILD)/negative_pin_access.log
-	[ "$$(grep -c 'PIN ACCESS FAIL' $(CHECK_BUILD)/negative_pin_access.log)" = 1 ]
+	victim=$$(sed -n 's/^BLOCKED PIN \([^ ]*\) without an access point$$/\1/p' $(CHECK_BUILD)/negative_pin_access.log); \
+	failed=$$(sed -n 's/^BLOCKED PIN ACCESS FAIL \([^ :]*\)$$/\1/p' $(CHECK_BUILD)/negative_pin_access.log); \
+	echo "blocked pin: $$victim; failed pins: $$failed"; \
+	[ -n "$$victim" ] && [ "$$failed" = "$$victim" ]
 	STAGE_IN=$(abspath $<) ROUNDS=2 $(OPENROAD) -no_init -exit -threads $(NUM_CORES) tests/eco/blocked_pin.tcl \
 	  > $(CHECK_BUILD)/pin_access_move.log 2>&1
 	grep "the check passed after 2 rounds" $(CHECK_BUILD)/pin_access_move.log
