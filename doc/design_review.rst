@@ -148,3 +148,30 @@ F8    r20: another host's detailed route gave another     high      the ECO and 
                                                                     neighbours' nets, three rounds at most; every
                                                                     stage prints a fingerprint line
 ====  ==================================================  ========  ==================================================  ==============================
+
+F8's "covered by" column names the runs that were to show it. r21's second
+solution and r23 did not finish (``runs/r21_second_route.rst``,
+``runs/r23_release_1_0_1.rst``). r24, on a machine that routes as r20's did,
+showed the ECO half of F8: the ECO routed r20's database in its first round
+(``runs/r24_release_slew.rst``).
+
+Review of run r24
+-----------------
+
+Run r24, a clean-checkout ``make signoff`` of ``80de825``, gave r20's routed
+database and failed ``signoff`` on slew alone (``runs/r24_release_slew.rst``).
+
+====  ==================================================  ========  ==================================================  ==============================
+#     failing case                                        severity  fix                                                 covered by
+====  ==================================================  ========  ==================================================  ==============================
+F9    r24: the ECO's electrical repair had no margin, so  high      ``repair_design`` in the ECO keeps a 5% margin      r25 (the routed database of
+      two nets at 318.6 and 317.0 ps of slew before it              below the slew and capacitance limits and runs      r24, clean checkout of
+      (80 pins within 5% of the 320 ps limit) rose to               again after the hold repair, which then runs once   ``016aeba``); the ECO's
+      331.3 and 324.5 ps with the ECO's new wires beside            more (``016aeba``)                                  repair on r24's database,
+      them; 12 pins over the limit at SS, ``signoff``                                                                   read before legalisation: 4
+      failed ``electrical``                                                                                             nets buffered, none over
+F10   r24: ``check-pin-access-negative`` counted the      medium    the target compares the blocked pin with the pins   r24's ECO database: passes;
+      lines with ``PIN ACCESS FAIL`` and wanted 1, but              that the check failed (``cb3d891``)                 with a second failed pin
+      the error that stops the check repeats the words,                                                                 added to the log: fails
+      so the target failed on every input
+====  ==================================================  ========  ==================================================  ==============================

@@ -28,21 +28,34 @@ Processor @ 2.00GHz"):
 Neither was carried further. The second solution uses the seed with 0.1
 swaps per net (``DRT_SEED_K``, commit ``b79d47e``, ``make second-route``).
 
-Not yet run
------------
+The seeded route (r24b)
+-----------------------
 
-The seeded route with 0.1 swaps has not been run to the end: no second
-routed database has reached the ECO stage or ``signoff`` yet, so whether it
-differs from r19's, and what the clock guard and the ECO do on it, is open.
-It is to start from the global-route database of the release run r23, copied
-into a checkout and build folder of its own once r23's ECO stage has ended.
+``make BUILD=build/flow_seed1 DRT_SEED=1 signoff`` ran in a clone of
+``80de825`` of its own, from the stage databases of the release run r24
+through its global route (copied with their dates and content stamps; the
+first stage that ran was the detailed route), 20:59 to 22:18 UTC on r24's
+machine, 12 threads, beside r24's sign-off. Its passes ended with 11,888,
+2,253 and 1,756 markers (r24: 11,932, 2,638 and 1,914 by the router's second
+count; r19: 11,770), and it finished with 0 violations::
+
+    FINGERPRINT drt instances 56450, cell area 9799.5 um2, HPWL 328514.1 um, wire 373414.6 um, vias 551489, router violations 0, setup -, hold -
+
+So the seed with 0.1 swaps per net gives a third routed database from one
+global route, beside r19's (373,480.5 um, 551,457 vias) and r20's and r24's
+(373,456.4 um, 551,862 vias). The run was then stopped, so that its ECO
+route (22.8 GB) would not run beside the detailed route of the release run
+r25 (21.3 GB) on 47 GB, and make deleted ``5_2_route.odb`` as it stopped.
+Nothing after the detailed route ran on this solution: the second solution
+carried to ``signoff`` is still open.
 
 What the stages do when another solution crosses r19's margins
 --------------------------------------------------------------
 
 r19 met the clock window (280 to 350 ps of insertion delay) with 4.2 ps at
 its low end, and hold at the FF corner with +0.5 ps. This is what the
-scripts as committed do; it has not been shown on a second solution yet.
+scripts as committed do; r24's routed database (r20's) shows it for both
+margins, below.
 
 - Clock guard (``flow/clock_eco.tcl``): it reads the extracted insertion
   delays. If the lowest is below 280 ps and the highest plus one step stays
@@ -59,3 +72,21 @@ scripts as committed do; it has not been shown on a second solution yet.
   its "after" figures, which are not fatal; a hold miss left after it is
   failed by ``signoff``, not by the stage. A positive hold slack under 2 ps
   (as r19's +0.5 ps at FF) does not start it.
+
+Shown on r24's routed database
+------------------------------
+
+r24 (``runs/r24_release_slew.rst``) crossed both of r19's margins:
+
+- Clock window: the extracted low end was 283.0 ps, 3.0 ps inside the
+  window against r19's 4.2 ps. The guard added no buffer, printed its
+  ``CLOCK ECO WARNING`` line and went on; ``signoff``'s ``clocks`` check
+  passed (16 of 16 items).
+- Hold at FF: the ECO read -3.9 ps before its repair, inserted 70 hold
+  buffers to +2.0 ps on its estimates, and read +0.1 ps after its route
+  (against r19's +0.5 ps). It printed the figure and did not repair again;
+  ``signoff``'s hold slack was +0.1 ps (``hold_slack_ns=0.000144``), a pass.
+
+Its sign-off failed on slew, which the ECO's repair had pushed over the
+limit on two nets; the ECO's margin for that (commit ``016aeba``) is tested
+by r25.

@@ -36,14 +36,24 @@ release 1.0.1 is stated here, release 1.0 stands with this limit
 and clock stages legalise their new and resized cells alone, check pin access
 of the changed cells and their neighbours before routing, and recover
 DRT-1231 in at most three logged rounds (`make check-eco-recovery` and
-`make check-pin-access-negative` test both on r19's database); every stage
-prints a fingerprint line and the host's processor (`make fingerprints`).
-Open: a release run of a clean checkout whose `make signoff` and `make
-handoff` both end with status 0 (r22, at `2cf8e59`, reached the final stage
-with a first-round ECO route and was then spoiled by a make from another
-checkout, `runs/r22_release_interfered.rst`), and a second routing solution
-carried to `signoff` (`make second-route`, not yet run,
-`runs/r21_second_route.rst`).
+`make check-pin-access-negative`); every stage prints a fingerprint line and
+the host's processor (`make fingerprints`). Run r24, a clean-checkout `make
+signoff` of `80de825` on a machine that routes as r20's host did (its
+detailed route gave r20's wire length and via count), showed the ECO half of
+that answer on the very routed database that stopped release 1.0: the ECO
+routed it in its first round (71 new or resized cells, 141 nets rerouted, no
+pin without an access point). `signoff` then failed on slew alone: the ECO
+pushed two nets that stood at 318.6 and 317.0 ps to 331.3 and 324.5 ps (12
+pins over 320 ps at SS; `runs/r24_release_slew.rst`). Commit `016aeba` gives
+the ECO's electrical repair a 5% margin and runs it again after the hold
+repair, and `cb3d891` mends `check-pin-access-negative`, whose count of
+failure lines failed it on every input. Open: a clean-checkout `make signoff`
+and `make handoff` of a commit at or after `cb3d891`, both with status 0
+(run r25, at `016aeba`, tests the ECO's margin on r20's routed database and
+would fail that test's old count), and a second routing solution carried to
+`signoff` (the seeded route of `make second-route` gave a third routed
+database, 373,414.6 um and 551,489 vias, from r24's global route, and was
+not carried further; `runs/r21_second_route.rst`).
 
 <img src="doc/images/layout.png" width="250" alt="routed tadley_pfs">
 
