@@ -88,7 +88,22 @@ inserts the same 70 hold buffers, and leaves no pin over the limit on its
 estimates. The release run r25 of that commit is its test on the routed
 database.
 
-The own checks ran beside ``signoff``; their lines are in the run's
-``make_signoff.log`` and are summed up below when read.
+Own checks and hand-off
+-----------------------
+
+The own checks ran beside ``signoff``. Twenty passed: check-floorplan,
+-placed, -vt, -reset-x, -scan-shift, -clock-tree, -liberty, -abutment and
+-lef-gds, and every bad-input test but one (check-negative, -vt-negative,
+-reset-x-negative, -scan-shift-negative, -clock-tree-negative,
+-liberty-negative, -abutment-negative, -lef-gds-negative,
+-handoff-negative, clock-estimate-negative, check-eco-recovery).
+``check-pin-access-negative`` failed: the pin access check failed on the
+blocked pin alone, as it must, but the target counted the lines with
+``PIN ACCESS FAIL`` and wanted 1, and the error that stops the check
+repeats those words, so it read 2. The count was wrong on every input; the
+target is mended in ``cb3d891`` (doc/design_review.rst, F10). ``make
+signoff`` ended at 22:29 UTC with ``signoff: 2 failed`` (that test and the
+``signoff`` run) and status 2; ``make handoff`` then ended with status 0.
+The stage fingerprints were all present.
 
 Record row: ``r24_release_slew`` in ``runs/runs.csv``.
