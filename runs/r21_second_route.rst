@@ -71,7 +71,10 @@ margins, below.
   repairs hold with ``repair_timing -hold -hold_margin 2`` (2 ps) and prints
   its "after" figures, which are not fatal; a hold miss left after it is
   failed by ``signoff``, not by the stage. A positive hold slack under 2 ps
-  (as r19's +0.5 ps at FF) does not start it.
+  (as r19's +0.5 ps at FF) does not start it. From ``016aeba`` its
+  electrical repair keeps a 5% margin below the slew and capacitance limits
+  and runs again after the hold repair, which then runs once more; it still
+  does not repair a second time on its "after" figures.
 
 Shown on r24's routed database
 ------------------------------
