@@ -32,10 +32,52 @@ and 11,932 in the full route), so the ECO's route of 147 nets takes about as
 long as the full detailed route (55 minutes in r24). This was seen and not
 traced.
 
-State when this record was written
-----------------------------------
+After the ECO
+-------------
 
-00:15 UTC: the ECO's detailed route was running. The later stages,
-``signoff``, the own checks and ``make handoff`` had not run.
+The ECO routed in its first round and left no pin over a slew or
+capacitance limit; the clock stage could then keep all 16 scan input
+buffers at RVT (r24: 15, one kept at LVT for slew, and 12 pins still over)::
 
-Record row: ``r25_eco_margin`` in ``runs/runs.csv`` once the run ends.
+    ECO ROUTE round 1: routed
+    ECO after ss setup wns 61.1 ps tns 0.0 ps, hold wns 12.0 ps tns 0.0 ps
+    ECO after ff setup wns 249.5 ps tns 0.0 ps, hold wns 0.4 ps tns 0.0 ps
+    CLOCK ECO extracted insertion 283.0 to 336.0 ps
+    CLOCK ECO scan input buffers swapped to RVT 16, kept at LVT for slew 0
+    CLOCK ECO slew violators after the swap: 0
+    CLOCK ECO WARNING predicted insertion 283.0 to 336.0 ps is not within 280 to 350 ps with 5 ps margin
+    FINGERPRINT final instances 347671, cell area 18028.8 um2, HPWL 328660.7 um, wire 373508.0 um, vias 551752, router violations -, setup ss wns 61.1 ps tns 0.0 ps, hold ff wns 0.4 ps tns 0.0 ps
+
+Every stage's line is in ``runs/excerpts/fingerprints_r25.txt``. The clock
+guard warned and added nothing, as in r23 and r24 (low end 3.0 ps inside
+the window).
+
+Sign-off
+--------
+
+``signoff`` passed (``runs/excerpts/signoff_r25.txt``)::
+
+    SIGNOFF PASS tadley_pfs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with ``setup_slack_ns=0.060862 hold_slack_ns=0.000316`` (setup +60.9 ps,
+hold +0.3 ps) and ``electrical`` 13 of 13. Beside r19 (release 1.0, another
+routed database): setup +60.9 against +60.3 ps, hold +0.3 against +0.5 ps,
+wire 373,508 against 374,300 um. ``make check-clock-tree`` read the routed,
+extracted tree at SS (nominal) at 283.0 to 336.0 ps with 53.0 ps of skew
+(r19: 284.2 to 335.7 ps, 51.6 ps), and the bank clock pins at 287.4 to
+317.5 ps (r19: 287.2 to 317.6 ps). The moves are those of another routed
+database and a different ECO; each stays within 2 ps of r19's.
+
+So the flow of ``016aeba`` closes on the routed database on which release
+1.0 stopped (r20) and on which the flow of ``80de825`` failed sign-off
+(r24).
+
+Own checks
+----------
+
+By 01:27 UTC check-floorplan, -placed, -vt, -reset-x, -scan-shift,
+-clock-tree and -liberty had passed; the rest were running, and
+``check-pin-access-negative`` is bound to fail on its old count at this
+commit (F10).
+
+Record row: ``r25_eco_margin`` in ``runs/runs.csv``.
