@@ -46,14 +46,20 @@ pin without an access point). `signoff` then failed on slew alone: the ECO
 pushed two nets that stood at 318.6 and 317.0 ps to 331.3 and 324.5 ps (12
 pins over 320 ps at SS; `runs/r24_release_slew.rst`). Commit `016aeba` gives
 the ECO's electrical repair a 5% margin and runs it again after the hold
-repair, and `cb3d891` mends `check-pin-access-negative`, whose count of
-failure lines failed it on every input. Open: a clean-checkout `make signoff`
-and `make handoff` of a commit at or after `cb3d891`, both with status 0
-(run r25, at `016aeba`, tests the ECO's margin on r20's routed database and
-would fail that test's old count), and a second routing solution carried to
-`signoff` (the seeded route of `make second-route` gave a third routed
-database, 373,414.6 um and 551,489 vias, from r24's global route, and was
-not carried further; `runs/r21_second_route.rst`).
+repair; its clean-checkout run r25 routed the same database again, and
+`signoff` gave `SIGNOFF PASS` (28 checks; setup +60.9 ps, hold +0.3 ps,
+clock 283.0 to 336.0 ps at SS, each within 2 ps of r19's;
+`runs/r25_release_1_0_1.rst`). So the flow now closes on the routed
+database on which release 1.0 stopped. Commit `cb3d891` mends
+`check-pin-access-negative`, whose count of failure lines failed it on
+every input, so r25's `make signoff` cannot end with status 0 and r25 is
+not the release run. Open: a clean-checkout `make signoff` and `make
+handoff` of a commit at or after `cb3d891`, both with status 0, which makes
+release 1.0.1; and a second routing solution carried to `signoff` (the
+seeded route of `make second-route` gave a third routed database, 373,414.6
+um and 551,489 vias, from r24's global route, and was not carried further;
+`runs/r21_second_route.rst`). The targets table below stays release 1.0's
+(r19) until then.
 
 <img src="doc/images/layout.png" width="250" alt="routed tadley_pfs">
 
@@ -177,6 +183,15 @@ Seen and left alone:
   corrected estimate is 44,000.
 - r19 took 184 minutes against r18's 246 on the same flow and thread count;
   the difference was not traced.
+- The detailed router's result depends on the host, not on the processor
+  name it gives: r24 and r25 ran on a machine named as r19's and routed as
+  r20's did (runs/r24_release_slew.rst).
+- The ECO's detailed route of about 150 nets runs the router's passes over
+  the whole block and takes about as long as the full route (55 minutes in
+  r24); not traced.
+- The ECO prints its figures after its route and does not repair again on
+  them; a miss left there is failed by `signoff`. Its 5% electrical margin
+  is what covers the change that its new wires make.
 
 Own checks, each seen to fail once on a deliberately bad input: floorplan
 (orientation and die aspect), placed design, Vt share and start utilization,
