@@ -75,9 +75,15 @@ So the flow of ``016aeba`` closes on the routed database on which release
 Own checks
 ----------
 
-By 01:27 UTC check-floorplan, -placed, -vt, -reset-x, -scan-shift,
--clock-tree and -liberty had passed; the rest were running, and
-``check-pin-access-negative`` is bound to fail on its old count at this
-commit (F10).
+Twenty of the 21 own checks passed: check-floorplan, -placed, -vt,
+-reset-x, -scan-shift, -clock-tree, -liberty, -abutment and -lef-gds, and
+every bad-input test but one (check-negative, -vt-negative,
+-reset-x-negative, -scan-shift-negative, -clock-tree-negative,
+-liberty-negative, -abutment-negative, -lef-gds-negative,
+-handoff-negative, clock-estimate-negative, check-eco-recovery).
+``check-pin-access-negative`` failed on its old count at this commit (F10,
+mended in ``cb3d891``), as foreseen. ``make signoff`` ended at 01:56 UTC
+with ``signoff: 1 failed`` and status 2; ``make handoff`` was running when
+this record was written, and its status is not recorded here.
 
 Record row: ``r25_eco_margin`` in ``runs/runs.csv``.
