@@ -83,7 +83,7 @@ every bad-input test but one (check-negative, -vt-negative,
 -handoff-negative, clock-estimate-negative, check-eco-recovery).
 ``check-pin-access-negative`` failed on its old count at this commit (F10,
 mended in ``cb3d891``), as foreseen. ``make signoff`` ended at 01:56 UTC
-with ``signoff: 1 failed`` and status 2; ``make handoff`` was running when
-this record was written, and its status is not recorded here.
+with ``signoff: 1 failed`` and status 2; ``make handoff`` then ended with
+status 0 (01:59 UTC).
 
 Record row: ``r25_eco_margin`` in ``runs/runs.csv``.
