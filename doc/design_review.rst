@@ -153,7 +153,10 @@ F8's "covered by" column names the runs that were to show it. r21's second
 solution and r23 did not finish (``runs/r21_second_route.rst``,
 ``runs/r23_release_1_0_1.rst``). r24, on a machine that routes as r20's did,
 showed the ECO half of F8: the ECO routed r20's database in its first round
-(``runs/r24_release_slew.rst``).
+(``runs/r24_release_slew.rst``). r26, the clean-checkout release run of
+1.0.1 (commit ``28210e5``), routed r20's database again, passed ``signoff``
+and every own check, and ended ``make signoff`` and ``make handoff`` with
+status 0 (``runs/r26_release_1_0_1.rst``).
 
 Review of run r24
 -----------------
