@@ -46,8 +46,78 @@ global route, beside r19's (373,480.5 um, 551,457 vias) and r20's and r24's
 (373,456.4 um, 551,862 vias). The run was then stopped, so that its ECO
 route (22.8 GB) would not run beside the detailed route of the release run
 r25 (21.3 GB) on 47 GB, and make deleted ``5_2_route.odb`` as it stopped.
-Nothing after the detailed route ran on this solution: the second solution
-carried to ``signoff`` is still open.
+It was carried to ``signoff`` later, from a second run of its detailed
+route (next section).
+
+Carried to sign-off (r24b, at the release commit)
+-------------------------------------------------
+
+The seeded route was run again in the same clone (at ``d003596``, whose
+flow is that of the release commit ``28210e5``; ``nice -n 19 make
+BUILD=build/flow_seed1 DRT_SEED=1 build/flow_seed1/5_2_route.odb``, 00:30 to
+01:45 UTC, 12 threads, on the machine of r24 to r26, no other router
+running). It gave the same database as its first run, fingerprint line for
+fingerprint line (wire 373,414.6 um, 551,489 vias, 0 violations), with the
+same markers at the end of each pass as the first run (11,888, 2,304, 1,753
+and 128 in the ``Completing 100%`` lines of both logs). The clone was then moved to ``28210e5`` (records only) and ``make
+BUILD=build/flow_seed1 DRT_SEED=1 signoff NUM_CORES=6`` ran from 05:08 UTC,
+once the release run r26 had left its routing stages; no content stamp
+changed, so the first stage that ran was the ECO.
+
+ECO and clock stages::
+
+    ECO before ss setup wns 58.2 ps tns 0.0 ps, hold wns 10.7 ps tns 0.0 ps
+    ECO before ff setup wns 245.1 ps tns 0.0 ps, hold wns -3.5 ps tns -32.4 ps
+    ECO legalised 85 new or resized cells with 1 site of padding, every other cell locked
+    ECO PIN ACCESS round 1: 85 changed cells, 911 with their neighbours, 0 of their pins and 0 other standard cell pins without an access point
+    ECO nets rerouted 169
+    ECO ROUTE round 1: routed
+    ECO after ss setup wns 55.5 ps tns 0.0 ps, hold wns 11.0 ps tns 0.0 ps
+    ECO after ff setup wns 243.1 ps tns 0.0 ps, hold wns 0.8 ps tns 0.0 ps
+    FINGERPRINT eco instances 56535, cell area 9806.2 um2, HPWL 328675.2 um, wire 373619.8 um, vias 552659, router violations 0, setup ss wns 55.5 ps tns 0.0 ps, hold ff wns 0.8 ps tns 0.0 ps
+    CLOCK ECO extracted insertion 283.5 to 335.6 ps
+    CLOCK ECO scan input buffers swapped to RVT 16, kept at LVT for slew 0
+    CLOCK ECO slew violators after the swap: 0
+    CLOCK ECO WARNING predicted insertion 283.5 to 335.6 ps is not within 280 to 350 ps with 5 ps margin
+    FINGERPRINT final instances 347669, cell area 18028.8 um2, HPWL 328675.2 um, wire 373619.8 um, vias 552659, router violations -, setup ss wns 55.5 ps tns 0.0 ps, hold ff wns 1.2 ps tns 0.0 ps
+
+The ECO's route of 169 nets again ran the router's passes over the whole
+block (11,986 markers at the end of its first pass) and took 62 minutes
+(peak 22.0 GB), the ECO stage 73; the clock guard added nothing (low end
+3.5 ps inside the window).
+
+Its ``signoff`` failed on hold alone (``runs/excerpts/signoff_r24b.txt``,
+``runs/excerpts/fingerprints_r24b.txt``)::
+
+    FAIL  slack        40 of 42 items passed, 195 s
+            fail hold/func/FF: -4.9e-05 ns (at least 0), casc_dec_in_phase[1] to u_cascade.arrival_phase[1]$_SDFF_PP0_/D; 1 of 17515 endpoints miss, by 4.9e-05 ns in all
+            fail hold/shift/FF: -4.9e-05 ns (at least 0), casc_dec_in_phase[1] to u_cascade.arrival_phase[1]$_SDFF_PP0_/D; 1 of 17515 endpoints miss, by 4.9e-05 ns in all
+    SIGNOFF FAIL tadley_pfs (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, ``electrical``, ``routing`` and ``drc`` included:
+setup +55.3 ps, wire 373,620 um, 73.02 mW, IR drop 1.26%. The project's
+clock tree check read 283.5 to 335.6 ps with 52.1 ps of skew at SS (bank
+clock pins 287.2 to 317.2 ps), and its worst-path script read the failing
+path at 0.0 ps: the cascade input through its input buffer and one
+OA211x2 into the flip-flop, with no hold buffer, against a capture clock
+31.1 ps after the port's reference register. The flow's own figures there
+were optimistic by about 1 ps: the ECO read a hold WNS of +0.8 ps at FF
+after its route and the final stage +1.2 ps. ``flow/eco.tcl`` and
+``flow/final.tcl`` read the SDC before the SPEF, so ``at_mean_arrival``
+chooses the ports' reference register from arrivals without wires, where
+``scripts/worst_paths.tcl`` and ``signoff`` read the parasitics first; this
+is the likely cause, found by reading the scripts, and no rerun has shown it
+yet. The ECO repairs hold with a 2 ps margin on its own timing and does not
+repair again on its figures after the route, so nothing caught the miss
+before ``signoff``. The miss stands in ``signoff/pending``
+(``own:second_route_hold``). The fix to try next is to read the SPEF ahead
+of the SDC in the ECO and final stages, and then the ECO's hold repair on
+this database again.
+
+All 21 own checks passed on this database, each bad-input test included
+(the same list as r26's, ``runs/r26_release_1_0_1.rst``); ``make signoff``
+ended at 07:30 UTC with ``FAILED signoff run``, ``signoff: 1 failed`` and
+status 2. Record row: ``r24b_second_route`` in ``runs/runs.csv``.
 
 What the stages do when another solution crosses r19's margins
 --------------------------------------------------------------

@@ -30,3 +30,4 @@ r23_release_1_0_1,final,57.6,0.0,1.0,,0,,56536
 r24_release_slew,signoff_failed,54.2,0.0,0.1,,0,,56521
 r25_eco_margin,signoff_pass,60.9,0.0,0.3,,0,,56524
 r26_release_1_0_1,signoff_pass,60.9,0.0,0.3,,0,,56524
+r24b_second_route,signoff_failed,55.3,0.0,-0.05,,0,,56535

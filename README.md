@@ -41,12 +41,21 @@ insertion 283.0 to 336.0 against 284.2 to 335.7 ps; each move is that of
 another routed database and its ECO, and stays within 2 ps. r25, the same
 flow at `016aeba`, gave these figures first (`runs/r25_release_1_0_1.rst`).
 
-**A second routing solution** (`make second-route`, the detailed route again
-from the release run's global route with a seed that shuffles the router's
-net order) gave a third routed database (373,414.6 um and 551,489 vias,
-against r26's 373,456.4 um and 551,862 vias and r19's 373,480.5 um and
-551,457 vias), and is being carried through the ECO, clock, fill and final
-stages to `signoff` (`runs/r21_second_route.rst`).
+**A second routing solution** (`make second-route`: the detailed route
+again from the release run's global route, with a seed that shuffles the
+router's net order) gave a third routed database (373,414.6 um and 551,489
+vias, against r26's 373,456.4 um and 551,862 vias and r19's 373,480.5 um and
+551,457 vias). Carried through the ECO, clock, fill and final stages of the
+release commit, it failed `signoff` on hold alone: 0.05 ps short at FF on
+one cascade input (`casc_dec_in_phase[1]`, 1 of 17,515 endpoints, `func` and
+`shift`); the 27 other checks passed (setup +55.3 ps, clock 283.5 to 335.6
+ps). The flow's own figures there were about 1 ps optimistic (ECO +0.8 ps,
+final +1.2 ps): the ECO and final stages read the SDC before the SPEF, so
+the ports' reference register is chosen without wires, which is the likely
+cause; the ECO does not repair again after its route. The miss stands in
+`signoff/pending` (`own:second_route_hold`, `runs/r21_second_route.rst`).
+So the flow of 1.0.1 closes on r20's routed database (r25, r26) and release
+1.0's on r19's, but not yet on this third one.
 
 <img src="doc/images/layout.png" width="250" alt="routed tadley_pfs">
 
@@ -157,8 +166,9 @@ Open (each in `signoff/pending` with its figure):
 - the bank clock pins at 287.4 to 317.5 ps (r26) rather than about 285 ps;
 - one nominal SPEF for SS, TT and FF: the kit's extraction has one RC model
   and no corner factors;
-- the second routing solution carried to `signoff` (above and
-  `runs/r21_second_route.rst`).
+- the second routing solution misses hold by 0.05 ps at FF on one cascade
+  input (above and `runs/r21_second_route.rst`); the fix to try is to read
+  the SPEF ahead of the SDC in the ECO and final stages.
 
 Seen and left alone:
 
@@ -191,8 +201,10 @@ Seen and left alone:
   the whole block and takes about as long as the full route (55 minutes in
   r24; the whole ECO stage 65 minutes in r26); not traced.
 - The ECO prints its figures after its route and does not repair again on
-  them; a miss left there is failed by `signoff`. Its 5% electrical margin
-  is what covers the change that its new wires make.
+  them; a miss left there is failed by `signoff`, as on the second routing
+  solution. Its 5% electrical margin is what covers the change that its new
+  wires make; its hold margin of 2 ps is taken on its own timing, which
+  reads port paths about 1 ps optimistic there.
 
 Own checks, each seen to fail once on a deliberately bad input: floorplan
 (orientation and die aspect), placed design, Vt share and start utilization,
