@@ -178,3 +178,21 @@ F10   r24: ``check-pin-access-negative`` counted the      medium    the target c
       the error that stops the check repeats the words,                                                                 added to the log: fails
       so the target failed on every input
 ====  ==================================================  ========  ==================================================  ==============================
+
+Review of the second routing solution
+-------------------------------------
+
+The second routing solution (seed 1), carried to ``signoff`` at the release
+commit ``28210e5``, failed hold by 0.05 ps at FF on one cascade input
+(``runs/r21_second_route.rst``).
+
+====  ==================================================  ========  ==================================================  ==============================
+#     failing case                                        severity  fix                                                 covered by
+====  ==================================================  ========  ==================================================  ==============================
+F11   the ECO and final stages read the SDC before the    high      open: read the SPEF ahead of the SDC in the ECO     ``own:second_route_hold`` in
+      SPEF, so ``at_mean_arrival`` picks the ports'                 and final stages, as ``scripts/worst_paths.tcl``    ``signoff/pending``; the probe
+      reference register from arrivals without wires;               does, and repair hold on the second solution        ``scripts/probe_reference_order.tcl``
+      every clk port path reads 2.46 to 2.62 ps                     again                                               on both final databases
+      optimistic for hold at FF, more than the ECO's 2
+      ps hold margin
+====  ==================================================  ========  ==================================================  ==============================

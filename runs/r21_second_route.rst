@@ -100,19 +100,36 @@ clock tree check read 283.5 to 335.6 ps with 52.1 ps of skew at SS (bank
 clock pins 287.2 to 317.2 ps), and its worst-path script read the failing
 path at 0.0 ps: the cascade input through its input buffer and one
 OA211x2 into the flip-flop, with no hold buffer, against a capture clock
-31.1 ps after the port's reference register. The flow's own figures there
-were optimistic by about 1 ps: the ECO read a hold WNS of +0.8 ps at FF
-after its route and the final stage +1.2 ps. ``flow/eco.tcl`` and
+31.1 ps after the port's reference register. The flow's own hold WNS at
+FF was +0.8 ps after the ECO's route and +1.2 ps at the final stage. ``flow/eco.tcl`` and
 ``flow/final.tcl`` read the SDC before the SPEF, so ``at_mean_arrival``
 chooses the ports' reference register from arrivals without wires, where
-``scripts/worst_paths.tcl`` and ``signoff`` read the parasitics first; this
-is the likely cause, found by reading the scripts, and no rerun has shown it
-yet. The ECO repairs hold with a 2 ps margin on its own timing and does not
-repair again on its figures after the route, so nothing caught the miss
+``scripts/worst_paths.tcl`` and ``signoff`` read the parasitics first.
+``scripts/probe_reference_order.tcl`` (a probe run by hand at 07:35 UTC,
+not a make target) shows it on the final databases, timing this endpoint
+at FF with each order:
+
+===============  ===============================================  =========  ==========
+database         order and reference register                     reference  hold slack
+===============  ===============================================  =========  ==========
+second solution  SDC first, ``casc_sum_out_energy[11]``           172.15 ps  +2.47 ps
+second solution  SPEF first, ``u_peak_timing.greater_energy[5]``  169.69 ps  +0.01 ps
+r26 (release)    SDC first, ``casc_sum_out_energy[11]``           172.03 ps  +3.04 ps
+r26 (release)    SPEF first, ``config_depth[6]``                  169.41 ps  +0.42 ps
+===============  ===============================================  =========  ==========
+
+The port delays count from the reference register's clock arrival, so
+the ECO and final stages read every path from or to a clk port 2.46 ps
+(second solution) and 2.62 ps (r26) optimistic for hold at FF, more than
+the ECO's 2 ps hold margin;
+``signoff`` reads -0.05 ps on the second solution and +0.32 ps (its worst
+endpoint) on r26's. The ECO repairs hold with a 2 ps margin on its own
+timing and does not repair again on its figures after the route, so nothing caught the miss
 before ``signoff``. The miss stands in ``signoff/pending``
-(``own:second_route_hold``). The fix to try next is to read the SPEF ahead
-of the SDC in the ECO and final stages, and then the ECO's hold repair on
-this database again.
+(``own:second_route_hold``). The fix to make next is to read the SPEF ahead
+of the SDC in the ECO and final stages, and then to run the ECO's hold
+repair on this database again; it was not made in this release, whose
+flow stays as run in r26.
 
 All 21 own checks passed on this database, each bad-input test included
 (the same list as r26's, ``runs/r26_release_1_0_1.rst``); ``make signoff``

@@ -48,14 +48,18 @@ vias, against r26's 373,456.4 um and 551,862 vias and r19's 373,480.5 um and
 551,457 vias). Carried through the ECO, clock, fill and final stages of the
 release commit, it failed `signoff` on hold alone: 0.05 ps short at FF on
 one cascade input (`casc_dec_in_phase[1]`, 1 of 17,515 endpoints, `func` and
-`shift`); the 27 other checks passed (setup +55.3 ps, clock 283.5 to 335.6
-ps). The flow's own figures there were about 1 ps optimistic (ECO +0.8 ps,
-final +1.2 ps): the ECO and final stages read the SDC before the SPEF, so
-the ports' reference register is chosen without wires, which is the likely
-cause; the ECO does not repair again after its route. The miss stands in
+`shift`); the 27 other checks and all 21 own checks passed (setup +55.3
+ps, clock 283.5 to 335.6 ps). The ECO and final stages read the SDC before the SPEF, so
+the ports' reference register is chosen without wires: timed that way the
+failing path reads +2.47 ps, and +0.01 ps with the SPEF first (on r26's
+database +3.04 and +0.42 ps; `scripts/probe_reference_order.tcl`), so the
+ECO's 2 ps hold margin is spent on port paths, and the ECO does not repair
+again after its route. The miss stands in
 `signoff/pending` (`own:second_route_hold`, `runs/r21_second_route.rst`).
 So the flow of 1.0.1 closes on r20's routed database (r25, r26) and release
-1.0's on r19's, but not yet on this third one.
+1.0's on r19's, but not yet on this third one. The fix (the SPEF ahead of
+the SDC in those stages, F11 in `doc/design_review.rst`) is not made in
+1.0.1, whose flow stays as r26 ran it.
 
 <img src="doc/images/layout.png" width="250" alt="routed tadley_pfs">
 
@@ -125,7 +129,7 @@ Closed:
   on which release 1.0 stopped (r24 to r26); stage fingerprints with the
   host's processor in every stage log and record;
 - the specification, interface, integration notes and review table (R1 to
-  R14, S1 to S6 and F1 to F7, each with its test or run), and the RTL freeze
+  R14, S1 to S6 and F1 to F11, each with its test or run, F11 open), and the RTL freeze
   with its outline;
 - the reference model, the RTL, its testbench (11 runs), the column test,
   coverage and mutants;
@@ -204,7 +208,7 @@ Seen and left alone:
   them; a miss left there is failed by `signoff`, as on the second routing
   solution. Its 5% electrical margin is what covers the change that its new
   wires make; its hold margin of 2 ps is taken on its own timing, which
-  reads port paths about 1 ps optimistic there.
+  reads clk port paths about 2.5 ps optimistic (above).
 
 Own checks, each seen to fail once on a deliberately bad input: floorplan
 (orientation and die aspect), placed design, Vt share and start utilization,
