@@ -17,7 +17,9 @@ passed, the goals included), all 21 own checks passed, each bad-input test
 included, and `make signoff` and `make handoff` both ended with status 0
 (`runs/r26_release_1_0_1.rst`). Every figure in the table below comes from
 r26 unless the table names another run or test. Later commits change only
-the records, this README, the layout picture and `signoff/pending`.
+the records, this README, the review, the layout picture and
+`signoff/pending`, and add a timing probe that no make target runs
+(`scripts/probe_reference_order.tcl`).
 
 **What 1.0.1 changes.** Release 1.0 (commit `f2dc7d4`, run r19) did not
 rebuild on a second machine of the same kind (run r20,
