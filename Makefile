@@ -231,12 +231,18 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/drt.tcl $(STAGE_CORNERS)
 $(BUILD)/5_2_route.spef: $(BUILD)/5_2_route.odb flow/extract.tcl $(STAGE_COMMON)
 	$(call openroad_stage,extract,$<,$@)
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl flow/eco_route.tcl $(SDC_FILE) $(STAGE_CORNERS)
-	ECO_SPEF=$(abspath $(BUILD))/5_2_route.spef $(call openroad_stage,eco,$<,$@,$(ROUTE_CORES))
+# The ECO runs in rounds (flow/eco_rounds.sh): each round times the latest routed database on its own extraction,
+# and repairs and routes again where a figure misses, at most ECO_ROUNDS times.
+ECO_ROUNDS ?= 3
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef flow/eco.tcl flow/eco_route.tcl flow/eco_rounds.sh     flow/extract.tcl $(SDC_FILE) $(STAGE_CORNERS)
+	OPENROAD=$(OPENROAD) NUM_CORES=$(ROUTE_CORES) EXTRACT_CORES=$(NUM_CORES) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  bash flow/eco_rounds.sh $(abspath $<) $(abspath $(BUILD))/5_2_route.spef $(abspath $@) \
+	  $(abspath $(BUILD))/5_3_eco.spef $(BUILD)/logs/eco.log
 
-# The clock insertion guard judges the window on an extraction made in a session of its own.
-$(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb flow/extract.tcl $(STAGE_COMMON)
-	$(call openroad_stage,extract,$<,$@)
+# The clock insertion guard judges the window on an extraction made in a session of its own; the ECO stage
+# writes it beside its database.
+$(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb
+	@test -f $@
 
 $(BUILD)/5_4_clock.odb: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef flow/clock_eco.tcl flow/eco_route.tcl $(SDC_FILE) $(STAGE_CORNERS)
 	CLOCK_SPEF=$(abspath $(BUILD))/5_3_eco.spef $(call openroad_stage,clock_eco,$<,$@,$(ROUTE_CORES))

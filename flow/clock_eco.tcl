@@ -1,5 +1,10 @@
 source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
+# The extraction comes first, so that the SDC's at_mean_arrival picks the ports' reference register from wired
+# arrivals (F11, doc/design_review.rst).
+foreach scene {ss ff} {
+  read_spef -corner $scene $::env(CLOCK_SPEF)
+}
 read_sdc $::env(SDC_FILE)
 lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -35,9 +40,7 @@ proc insertion {} {
 }
 
 # EXTRACTED WINDOW
-foreach scene {ss ff} {
-  read_spef -corner $scene $::env(CLOCK_SPEF)
-}
+# The extraction was read before the SDC.
 lassign [insertion] extracted_low extracted_high
 puts [format "CLOCK ECO extracted insertion %.1f to %.1f ps" $extracted_low $extracted_high]
 

@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set reports $::env(BUILD_DIR)/reports
@@ -31,13 +30,48 @@ proc violations {label} {
   return [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [string match *VIOLATED* $electrical]}]
 }
 
-# EXTRACTED TIMING
-# The SPEF comes from a session of its own, because extraction drops the router's patches from the database
-# that is routed again here.
-read_parasitics $::env(ECO_SPEF)
-set needed [violations before]
+# ROUNDS
+# The stage runs in rounds (flow/eco_rounds.sh). Each round is a session of its own that reads a routed database
+# and its extraction, made in a session of its own because extraction drops the router's patches from the database.
+# A round that finds a miss repairs, routes and writes its database, which the next round times on its own
+# extraction; a round that finds none writes nothing and ends the stage. The last round (ECO_REPAIR 0) only times
+# and logs what is still missed, for sign-off to judge.
+set round $::env(ECO_ROUND)
+set may_repair $::env(ECO_REPAIR)
 
-if {$needed} {
+# EXTRACTED TIMING
+# The SPEF is read before the SDC: the SDC's at_mean_arrival picks the ports' reference register from the arrivals
+# that it finds when it is read, and without wires it picked one whose FF arrival read 2.46 to 2.62 ps late against
+# the wired one, so every clk port path was that much optimistic for hold at FF (F11, doc/design_review.rst).
+read_parasitics $::env(ECO_SPEF)
+read_sdc $::env(SDC_FILE)
+puts "ECO round $round port reference registers [lsort [array names ::clock_arrival::chosen]]"
+set needed [violations "round $round"]
+
+proc stage_fingerprint {} {
+  if {$::env(ECO_DRC) eq ""} {
+    fingerprint eco -timing {ss ff}
+  } else {
+    fingerprint eco -timing {ss ff} -drc $::env(ECO_DRC)
+  }
+}
+
+proc write_status {status} {
+  set handle [open $::env(ECO_STATUS) w]
+  puts $handle $status
+  close $handle
+  puts "ECO round $::round $status"
+}
+
+if {!$needed} {
+  # Nothing to repair: the database that this round read is the stage's result.
+  stage_fingerprint
+  write_status met
+} elseif {!$may_repair} {
+  puts "ECO round $round: misses remain after [expr {$round - 1}] repair rounds, left for sign-off to judge"
+  stage_fingerprint
+  write_status missed
+} else {
   # PLACEMENT SNAPSHOT
   set snapshot [eco_snapshot]
   set pin_counts [eco_pin_counts]
@@ -71,28 +105,13 @@ if {$needed} {
   global_route -end_incremental
 
   # DETAILED ROUTE OF THE CHANGES, WITH THE DRT-1231 RECOVERY
-  eco_route ECO $reports/5_3_eco_drc.rpt
-}
+  eco_route ECO $::env(ECO_DRC_OUT)
 
-# The scan input buffers' RVT swap and its take-back moved to the clock stage (flow/clock_eco.tcl), which
-# judges them on an extraction made in a session of its own: extraction drops the router's patches, so a
-# database written after it in this session lost them (r18: 13,217 M2 minimum-area markers, 16 wires
-# missing from the GDS).
-report_design_area
-write_db $::env(STAGE_OUT)
-
-# TIMING AFTER THE ECO
-# Only after the database is written, for the same reason.
-if {$needed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::env(BUILD_DIR)/5_3_eco_after.spef
-  read_parasitics $::env(BUILD_DIR)/5_3_eco_after.spef
-  violations after
-}
-
-if {$needed} {
-  fingerprint eco -timing {ss ff} -drc $reports/5_3_eco_drc.rpt
-} else {
-  fingerprint eco -timing {ss ff}
+  # The scan input buffers' RVT swap and its take-back moved to the clock stage (flow/clock_eco.tcl), which
+  # judges them on an extraction made in a session of its own: extraction drops the router's patches, so a
+  # database written after it in this session lost them (r18: 13,217 M2 minimum-area markers, 16 wires
+  # missing from the GDS).
+  report_design_area
+  write_db $::env(STAGE_OUT)
+  write_status repaired
 }

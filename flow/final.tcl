@@ -1,16 +1,22 @@
 source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set out [file rootname $::env(STAGE_OUT)]
+
+# CONSTRAINTS ON WIRED ARRIVALS
+# The SPEF comes from a session of its own, and it is read before the SDC, so that at_mean_arrival picks the
+# ports' reference register from wired arrivals, as sign-off does (F11, doc/design_review.rst). The SDC that this
+# stage writes names that register.
+foreach scene {ss ff} {
+  read_spef -corner $scene $::env(FINAL_SPEF)
+}
+read_sdc $::env(SDC_FILE)
+puts "FINAL port reference registers [lsort [array names ::clock_arrival::chosen]]"
 
 # HOLD ON SCAN LINKS
 # A scan link runs from one flip-flop's output straight to the next one's scan input, so hold at FF has no
 # margin where the capture clock is late. A launching flip-flop of such a link that misses hold takes the RVT
 # flavour if its setup slack at SS allows, which needs no new wires, also where a hold buffer sits between the
-# two. The SPEF comes from a session of its own.
-foreach scene {ss ff} {
-  read_spef -corner $scene $::env(FINAL_SPEF)
-}
+# two.
 set swapped 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {

@@ -1,20 +1,24 @@
 source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
+set routed [expr {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""}]
+# PARASITICS
+# A routed database is judged on its own SPEF, read before the SDC so that at_mean_arrival picks the ports'
+# reference register from wired arrivals (F11, doc/design_review.rst). Anything earlier is judged on placement
+# estimates, made after the SDC has named the clock nets, which take the clock wire figures.
+if {$routed} {
+  foreach scene {ss ff} {
+    read_spef -corner $scene $::env(CLOCK_TREE_SPEF)
+  }
+}
 read_sdc $::env(SDC_FILE)
+if {!$routed} {
+  estimate_parasitics -placement
+}
 
 set window [expr {[info exists ::env(CLOCK_WINDOW_PS)] ? $::env(CLOCK_WINDOW_PS) : "280 350"}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_PS)] ? $::env(CLOCK_SKEW_PS) : 80}]
 lassign $window earliest latest
 
-# PARASITICS
-# A routed database is judged on its own SPEF, anything earlier on placement estimates.
-if {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""} {
-  foreach scene {ss ff} {
-    read_spef -corner $scene $::env(CLOCK_TREE_SPEF)
-  }
-} else {
-  estimate_parasitics -placement
-}
 
 proc clock_arrival {pin scene} {
   sta::with_output_to_variable text [list report_arrival -scene $scene $pin]

@@ -8,6 +8,12 @@
 # bank (bank rclk and wclk).
 source $::env(FLOW_DIR)/load_corners.tcl
 set ::clock_tree_built 1
+# A routed database's SPEF is read before the SDC, so that at_mean_arrival picks the ports' reference register
+# from wired arrivals (F11, doc/design_review.rst).
+set routed [expr {[info exists ::env(ARRIVALS_SPEF)] && $::env(ARRIVALS_SPEF) ne ""}]
+if {$routed} {
+  read_spef -corner ss $::env(ARRIVALS_SPEF)
+}
 read_sdc $::env(SDC_FILE)
 # Nominal delays, as the window is judged.
 foreach derate {-early -late} {
@@ -61,8 +67,7 @@ while {[llength $queue]} {
   }
 }
 
-if {[info exists ::env(ARRIVALS_SPEF)] && $::env(ARRIVALS_SPEF) ne ""} {
-  read_spef -corner ss $::env(ARRIVALS_SPEF)
+if {$routed} {
   set source "extracted [file tail $::env(ARRIVALS_SPEF)]"
 } else {
   estimate_parasitics -placement

@@ -59,6 +59,13 @@ dict for {cell count} $boxes {
 }
 puts "HANDOFF $mode physical-only instances without Liberty: [tcl::mathop::+ 0 {*}[dict values $boxes]]"
 
+# PARASITICS FIRST
+# The SPEF is read before the SDC, as on every routed database (F11, doc/design_review.rst); the hand-off SDC names
+# its reference registers, so the order changes nothing here.
+foreach corner $corners {
+  read_spef -corner $corner $::env(HANDOFF_SPEF)
+}
+
 # CONSTRAINTS
 # The SDC must read on the netlist alone and come out exactly as the project SDC does on the final database.
 if {[catch {read_sdc $::env(HANDOFF_SDC)} message]} {
@@ -87,10 +94,7 @@ if {$differ} {
 }
 verdict
 
-# PARASITICS AND TIMING
-foreach corner $corners {
-  read_spef -corner $corner $::env(HANDOFF_SPEF)
-}
+# TIMING
 sta::with_output_to_variable annotation {report_parasitic_annotation}
 set measured {}
 foreach corner $corners {
