@@ -12,6 +12,7 @@ set skew_buffer BUFx4_ASAP7_75t_L
 set feed_buffer BUFx12_ASAP7_75t_L
 set bank_feed_buffer BUFx12_ASAP7_75t_L
 set bank_feed_delay 20.0        ;# ps at SS through a bank clock buffer
+set bank_gate_delay 55.0        ;# ps at SS that a bank clock gate adds ahead of its feed buffer
 set feed_delay 55.0             ;# ps at SS through a gate feed buffer
 
 # Nominal rising arrival of clk at a pin in ps, empty where clk does not reach it. The targets are nominal,
@@ -60,16 +61,28 @@ proc distance {inst x y} {
   return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
 }
 
-# BANK CLOCK PINS OFF THE TREE
-# The tree builder puts the banks on a macro tree of their own, which clocked them far from the registers.
-# Their clock pins come off here and go back on the register tree at a chosen arrival.
+# BANK CLOCK GATES OFF THE TREE
+# Each bank clock pin has a clock gate of its own, which the tree builder would treat as any other gate and
+# hang far from the registers. The bank gates come off the tree here and go back on the register tree at a
+# chosen arrival.
 set banks [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? [$inst getName] : [continue]}
 }]]
+set bank_gates [dict create]
 foreach name $banks {
   set inst [$block findInst $name]
   foreach pin {rclk wclk} {
-    [$inst findITerm $pin] disconnect
+    set gate NULL
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "NULL"} {
+      error "no clock gate drives $name/$pin"
+    }
+    dict set bank_gates $name/$pin [$gate getName]
+    [$gate findITerm CLK] disconnect
   }
 }
 
@@ -129,7 +142,7 @@ global_connect
 detailed_placement
 
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni [dict values $bank_gates]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -490,7 +503,10 @@ proc arrival_range {pins} {
 
 set root_delay 0
 set root_step 21.0              ;# ps at SS through one BUFx12 ahead of the taps
-set root_reserve 10.0           ;# ps the bank feeds and launch skew add to the latest register
+# The bank feeds, the launch skew and the repair then moved the latest register 12.5 ps later in r26 and
+# 15.7 ps later on the first tree with bank clock gates, where a root buffer taken on a 10 ps reserve put it
+# at 348.5 ps.
+set root_reserve 16.0           ;# ps the bank feeds and launch skew add to the latest register
 while {$root_delay < 3} {
   lassign [arrival_range [register_pins]] low high
   puts [format "CTS registers %.1f to %.1f ps" $low $high]
@@ -518,68 +534,75 @@ set launch_target [expr {max($launch_target, $register_mean)}]
 
 # BANKS ON THE REGISTER TREE
 # Each bank clock pin is 25 fF, which slowed whatever leaf net it was hung on. Every pin gets a buffer of its
-# own beside the bank, and that buffer is hung on the tree. Pins that still land early get a delay buffer.
+# own beside the bank, behind the pin's clock gate, and the gate is hung on the tree. Pins that still land
+# early get a delay buffer ahead of their gate. The first gated tree measured 30 to 35 ps through the gate and
+# 37 to 42 ps through the feed behind it, whose input the gate drives slowly, so the gate and its feed take
+# about 75 ps where a feed alone took 20 ps. Aimed 30 ps late, the gates were hung again on the trunk, whose
+# added load made every register later.
 set feed_master [$db findMaster $bank_feed_buffer]
 set index 0
 foreach name $banks {
   set inst [$block findInst $name]
   foreach pin {rclk wclk} {
     set iterm [$inst findITerm $pin]
+    set gate [$block findInst [dict get $bank_gates $name/$pin]]
+    set gate_net [$iterm getNet]
     set feed [odb::dbInst_create $block $feed_master bank_clock_feed_$index]
     set feed_net [odb::dbNet_create $block bank_clock_feed_net_$index]
     $feed_net setSigType CLOCK
+    $gate_net setSigType CLOCK
+    $iterm disconnect
+    [$feed findITerm A] connect $gate_net
     [$feed findITerm Y] connect $feed_net
     $iterm connect $feed_net
     set box [$iterm getBBox]
-    $feed setLocation [expr {[$box xMin] < [[$inst getBBox] xMin] + 1000 ? [$box xMin] - 2000 : [$box xMax] + 500}] [$box yMin]
+    set x [expr {[$box xMin] < [[$inst getBBox] xMin] + 1000 ? [$box xMin] - 2000 : [$box xMax] + 500}]
+    $feed setLocation $x [$box yMin]
     $feed setPlacementStatus PLACED
+    $gate setLocation [expr {[$box xMin] < [[$inst getBBox] xMin] + 1000 ? $x - 2000 : $x + 2000}] [$box yMin]
     incr index
   }
 }
 global_connect
 detailed_placement
 estimate_clock_tree
-set index 0
 foreach name $banks {
   foreach pin {rclk wclk} {
-    puts "CTS [hang [[$block findInst bank_clock_feed_$index] findITerm A] [expr {$bank_target - $bank_feed_delay}]]"
-    incr index
+    set gate [$block findInst [dict get $bank_gates $name/$pin]]
+    puts "CTS [hang [$gate findITerm CLK] [expr {$bank_target - $bank_feed_delay - $bank_gate_delay}]]"
   }
 }
 estimate_clock_tree
 
 # The wire to a distant tree net and the load it adds there cost more than the feed delay allows, and the
-# pins came out up to 30 ps late. Each late feed is hung again, earlier by what its pin missed.
+# pins came out up to 30 ps late. Each late gate is hung again, earlier by what its pin missed.
 for {set round 0} {$round < 2} {incr round} {
-  set index 0
   foreach name $banks {
     foreach pin {rclk wclk} {
-      set feed [$block findInst bank_clock_feed_$index]
+      set gate [$block findInst [dict get $bank_gates $name/$pin]]
       set late [expr {[clock_arrival [get_pins $name/$pin] ss] - $bank_target}]
       if {$late > 5.0} {
-        set now [net_arrival [[$feed findITerm A] getNet]]
-        puts "CTS [hang [$feed findITerm A] [expr {$now - $late}]]"
+        set now [net_arrival [[$gate findITerm CLK] getNet]]
+        puts "CTS [hang [$gate findITerm CLK] [expr {$now - $late}]]"
       }
-      incr index
     }
   }
   estimate_clock_tree
 }
 set pad 0
-set index 0
 foreach name $banks {
   foreach pin {rclk wclk} {
+    set gate [$block findInst [dict get $bank_gates $name/$pin]]
     for {set round 0} {$round < 3} {incr round} {
       if {[clock_arrival [get_pins $name/$pin] ss] >= $bank_target - 3.0} {
         break
       }
-      insert_buffer -load_pins [get_pins bank_clock_feed_$index/A] -buffer_cell $skew_buffer \
+      insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $skew_buffer \
         -buffer_name bank_clock_pad_$pad -net_name bank_clock_pad_net_$pad
       incr pad
       estimate_clock_tree
     }
     puts [format "CTS bank %s/%s at %.1f ps" $name $pin [clock_arrival [get_pins $name/$pin] ss]]
-    incr index
   }
 }
 puts "CTS bank delay buffers $pad"

@@ -2,6 +2,7 @@
 module pfs_elastic_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
   input  logic         in_valid,
   input  logic [511:0] in_data,
   input  logic         in_first,
@@ -373,6 +374,7 @@ module pfs_elastic_buffer (
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     pfs_sram_bank u_bank (
       .clk           (clk),
+      .test_mode     (test_mode),
       .read_enable   (bank_read_enable),
       .read_address  (bank_read_address[bank]),
       .write_enable  (bank_write_enable),

@@ -1,6 +1,7 @@
 // One 128 x 64 bank of the elastic buffer, written a whole row at a time.
 module pfs_sram_bank (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   input  logic        write_enable,
@@ -9,9 +10,31 @@ module pfs_sram_bank (
   output logic [63:0] read_data
 );
 
+  // CLOCK GATES
+  // Each clock pin of the macro draws its full energy on every edge, enabled or not, so the read and the
+  // write clocks run only in cycles that read or write. The macro acts only on enabled edges, so the
+  // gates change no result.
+  logic read_clock;
+  logic write_clock;
+
+  pfs_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_mode),
+    .gclk        (read_clock)
+  );
+
+  pfs_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_mode),
+    .gclk        (write_clock)
+  );
+
+  // MACRO
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clock),
+    .wclk      (write_clock),
     .ren_in    (read_enable),
     .wen_in    (write_enable),
     .raddr_in  (read_address),

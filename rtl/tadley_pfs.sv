@@ -433,6 +433,7 @@ module tadley_pfs #(
   pfs_elastic_buffer u_elastic_buffer (
     .clk             (clk),
     .rst             (rst),
+    .test_mode       (test_mode),
     .in_valid        (word_valid),
     .in_data         (word_data),
     .in_first        (word_first),
