@@ -189,10 +189,10 @@ commit ``28210e5``, failed hold by 0.05 ps at FF on one cascade input
 ====  ==================================================  ========  ==================================================  ==============================
 #     failing case                                        severity  fix                                                 covered by
 ====  ==================================================  ========  ==================================================  ==============================
-F11   the ECO and final stages read the SDC before the    high      open: read the SPEF ahead of the SDC in the ECO     ``own:second_route_hold`` in
-      SPEF, so ``at_mean_arrival`` picks the ports'                 and final stages, as ``scripts/worst_paths.tcl``    ``signoff/pending``; the probe
-      reference register from arrivals without wires;               does, and repair hold on the second solution        ``scripts/probe_reference_order.tcl``
-      every clk port path reads 2.46 to 2.62 ps                     again                                               on both final databases
-      optimistic for hold at FF, more than the ECO's 2
-      ps hold margin
+F11   the ECO and final stages read the SDC before the    high      every stage and script that reads the SDC on a      r27: the second solution's
+      SPEF, so ``at_mean_arrival`` picks the ports'                 routed database reads its SPEF first, and the ECO   routed database through the
+      reference register from arrivals without wires;               times each routed result on its own extraction and  ECO (one repair round, then
+      every clk port path reads 2.46 to 2.62 ps                     repairs again where a figure misses, at most 3      met), SIGNOFF PASS with +1.47
+      optimistic for hold at FF, more than the ECO's 2              rounds (``162990f``, ``d92e555``)                   ps of hold at FF
+      ps hold margin                                                                                                    (``runs/r27_second_route_f11.rst``)
 ====  ==================================================  ========  ==================================================  ==============================

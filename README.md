@@ -8,60 +8,12 @@ with a 16-bit phase correction and whole-sample slips, and realigns its lanes
 through eight 128 x 64 SRAM banks so that every output word starts on a pilot.
 Four copies abut in a column and add their correlation energies over a cascade.
 
-**Release 1.0.1 is built from commit `28210e5`.** Its release run, r26, was
-`make signoff` and then `make handoff` in a clean clone of that commit, with
-an empty HOME and an empty build folder (237 minutes on 6 threads, 12 for
-routing and 8 for `signoff`). It built every stage to the GDS and the
-hand-off package in one piece, `signoff` gave `SIGNOFF PASS` (28 checks
-passed, the goals included), all 21 own checks passed, each bad-input test
-included, and `make signoff` and `make handoff` both ended with status 0
-(`runs/r26_release_1_0_1.rst`). Every figure in the table below comes from
-r26 unless the table names another run or test. Later commits change only
-the records, this README, the review, the layout picture and
-`signoff/pending`, and add a timing probe that no make target runs
-(`scripts/probe_reference_order.tcl`).
-
-**What 1.0.1 changes.** Release 1.0 (commit `f2dc7d4`, run r19) did not
-rebuild on a second machine of the same kind (run r20,
-`runs/r20_second_host.rst`): it matched r19 through the tree stage, got
-another routed database from the detailed router, and its ECO stage stopped
-in its detailed route with DRT-1231 on two scan flip-flops' D pins. Release
-1.0.1 changes the flow's robustness only; the design, RTL, constraints and
-limits stay as released. The ECO and clock stages legalise their new and
-resized cells alone with one site of padding, check pin access of the
-changed cells and their neighbours before routing, and recover DRT-1231 in
-at most three logged rounds (`make check-eco-recovery`, `make
-check-pin-access-negative`); the ECO's electrical repair keeps a 5% slew
-and capacitance margin and runs again after the hold repair (commit
-`016aeba`, after r24 failed `signoff` on slew, `runs/r24_release_slew.rst`);
-and every stage prints a fingerprint line with the host's processor (`make
-fingerprints`). This machine routes as r20's host did, so r26's routed
-database is the one on which release 1.0 stopped: the ECO routed it in its
-first round (74 new or resized cells, 147 nets, no pin without an access
-point). Beside r19: setup +60.9 against +60.3 ps, hold +0.3 against +0.5 ps,
-insertion 283.0 to 336.0 against 284.2 to 335.7 ps; each move is that of
-another routed database and its ECO, and stays within 2 ps. r25, the same
-flow at `016aeba`, gave these figures first (`runs/r25_release_1_0_1.rst`).
-
-**A second routing solution** (`make second-route`: the detailed route
-again from the release run's global route, with a seed that shuffles the
-router's net order) gave a third routed database (373,414.6 um and 551,489
-vias, against r26's 373,456.4 um and 551,862 vias and r19's 373,480.5 um and
-551,457 vias). Carried through the ECO, clock, fill and final stages of the
-release commit, it failed `signoff` on hold alone: 0.05 ps short at FF on
-one cascade input (`casc_dec_in_phase[1]`, 1 of 17,515 endpoints, `func` and
-`shift`); the 27 other checks and all 21 own checks passed (setup +55.3
-ps, clock 283.5 to 335.6 ps). The ECO and final stages read the SDC before the SPEF, so
-the ports' reference register is chosen without wires: timed that way the
-failing path reads +2.47 ps, and +0.01 ps with the SPEF first (on r26's
-database +3.04 and +0.42 ps; `scripts/probe_reference_order.tcl`), so the
-ECO's 2 ps hold margin is spent on port paths, and the ECO does not repair
-again after its route. The miss stands in
-`signoff/pending` (`own:second_route_hold`, `runs/r21_second_route.rst`).
-So the flow of 1.0.1 closes on r20's routed database (r25, r26) and release
-1.0's on r19's, but not yet on this third one. The fix (the SPEF ahead of
-the SDC in those stages, F11 in `doc/design_review.rst`) is not made in
-1.0.1, whose flow stays as r26 ran it.
+**Release 1.0.1 is built from commit `28210e5`** (run r26, a clean-checkout
+`make signoff` and `make handoff`: `SIGNOFF PASS`, all 21 own checks passed,
+both targets status 0, `runs/r26_release_1_0_1.rst`). Every figure in the
+table comes from r26 unless the table names another run. Commits after
+`28210e5` change the flow and the RTL for release 1.1 (below), which has not
+had its release run yet.
 
 <img src="doc/images/layout.png" width="250" alt="routed tadley_pfs">
 
@@ -116,112 +68,59 @@ The count at `HYPOTHESES` = 32, the largest legal value, is about 12% short of
 the 50,000-cell estimate, so the planned size in the plan was corrected to about
 44,000 cells rather than padded.
 
+## Releases
+
+- **1.0** (`f2dc7d4`, run r19): the first signed-off build.
+- **1.0.1** (`28210e5`, run r26): the ECO legalises only its own cells with
+  padding, checks pin access before routing, recovers DRT-1231 in at most
+  three rounds and keeps a 5% electrical margin, so that the flow also closes
+  on the routed database of a second host (r20, r24 to r26).
+- **After 1.0.1, towards 1.1** (not released): every stage and script that
+  reads the SDC on a routed database reads its SPEF first, and the ECO
+  repairs in rounds on its own extraction (F11; the second routing solution
+  now passes, run r27). Each bank's read and write clocks are gated by their
+  enables, since the bank clock pins drew 43.0 of the 73.0 mW on the
+  workload (`runs/excerpts/power_groups_r26.txt`).
+
 ## Closed and open
 
 Closed:
 
-- `SIGNOFF PASS` on a clean-checkout `make signoff` of commit `28210e5`
-  (run r26), with all 21 own checks passing and `make signoff` and `make
-  handoff` both ending with status 0: release 1.0.1. Release 1.0 (commit
-  `f2dc7d4`, run r19, `runs/r19_make_signoff.rst`) passed the same way on
-  its own routed database;
-- the rebuild on a second machine (r20): the ECO's legalisation of its own
-  cells, its pin access check and its DRT-1231 recovery, and its electrical
-  margin (F8 to F10 in `doc/design_review.rst`), shown on the routed database
-  on which release 1.0 stopped (r24 to r26); stage fingerprints with the
-  host's processor in every stage log and record;
-- the specification, interface, integration notes and review table (R1 to
-  R14, S1 to S6 and F1 to F11, each with its test or run, F11 open), and the RTL freeze
-  with its outline;
-- the reference model, the RTL, its testbench (11 runs), the column test,
-  coverage and mutants;
-- the outline at exactly 2:1 within the die-area goal, with the floorplan check
-  holding the die's aspect, grid and area and failing on a 1.96:1 die;
-- the physical flow to a routed, filled GDS in scripted stages, in one piece
-  from a clean clone: per-load ties, planned `scan_en` and `test_mode` trees,
-  16 scan chains stitched by location, a clock tree on two trunks with the bank
-  clock pins on the register tree, global route with no overflow, detailed
-  route with no marker, a hold ECO on the routed database, and the clock guard,
-  which changed nothing;
-- the clock insertion window: the routed, extracted tree at 283.0 to 336.0
-  ps with 53.0 ps of skew in r26 (284.2 to 335.7 ps, 51.6 ps in r18 and
-  r19), without a rescue buffer, where the tree stage predicted it (283.5 to
-  337.4 ps), after five changes to the tree stage
-  (`runs/r16_tree_calibration.rst` to `runs/r18_make_signoff.rst`); the margin
-  is 3.0 ps at the low end and 14.0 ps at the high end in r26 (4.2 and 14.3
-  ps in r19);
-- the slew misses of r17 and r24: with the take-back of the scan input
-  buffers' swap and the ECO's 5% electrical margin, r26 has no pin over the
-  slew limit;
-- the hand-off package (`make handoff`): GDS with bank abstracts, LEF, early
-  and late Liberty views at SS, TT and FF, netlist, SPEF and standalone SDCs,
-  with the LEF-against-GDS check, the abutment check on the hand-off GDS and
-  the plain OpenSTA check of the package;
-- worst-path excerpts (`runs/excerpts/worst_paths_r26.txt`, and
-  `worst_paths_r19.txt` for release 1.0): setup is limited by the
-  `smp_in_valid` input budget (450 ps) into the input stage's dwell and word
-  counters, which the port reaches before any register, and by a correlator
-  accumulator's clear and carry chain and a read of the correlator bank's
-  index; hold at FF by one-cell links from the correlator bank's word into
-  the elastic buffer's previous word and by the cascade inputs, which have no
-  hold budget against a capture clock about 30 ps after the port's reference
-  (`runs/r26_release_1_0_1.rst`).
+- `SIGNOFF PASS` on clean-checkout release runs of 1.0 (r19) and 1.0.1 (r26),
+  with every own check passing.
+- The second routing solution (seed 1): `SIGNOFF PASS` with the ECO in
+  rounds on wired arrivals, hold +1.47 ps at FF (r27,
+  `runs/r27_second_route_f11.rst`).
+- The clock insertion window, the hand-off package, the abutment check and
+  the worst-path excerpts (`runs/excerpts/worst_paths_r26.txt`).
+- The review table, R1 to R14, S1 to S6 and F1 to F11, each with its test or run
+  (`doc/design_review.rst`).
 
 Open (each in `signoff/pending` with its figure):
 
-- the bank clock pins at 287.4 to 317.5 ps (r26) rather than about 285 ps;
-- one nominal SPEF for SS, TT and FF: the kit's extraction has one RC model
-  and no corner factors;
-- the second routing solution misses hold by 0.05 ps at FF on one cascade
-  input (above and `runs/r21_second_route.rst`); the fix to try is to read
-  the SPEF ahead of the SDC in the ECO and final stages.
+- The bank clock pins sit at 287.4 to 317.5 ps (r26) rather than about 285 ps.
+- One nominal SPEF serves SS, TT and FF, since the kit has one RC model.
+- Release 1.1: its power goal of 70.0 mW has no routed figure yet.
 
 Seen and left alone:
 
-- The abutment check runs the DRC deck on a 6 um band each side of the shared
-  edge rather than the whole pair (the deck's largest interaction distance is
-  in `doc/integration.rst`). The DRC deck in `signoff` reads the banks as
-  their LEF pins, and bank power is what their Liberty states.
-- The Liberty views carry input pin capacitance at its maximum only; the
-  hand-off SDCs take one reference register per clock, within 0.2 ps of the
-  mean arrival at every corner.
-- The tree stage measures its targets as pin means and the window as the check
-  does; the two differ by about 5 ps at each end at nominal delays.
-- Hold repair at the tree stage adds 2,906 buffers.
-- `smp_in_valid` reaches the word counter before any register; the model keeps
-  words already issued at a sweep start or unlock, where the RTL drops them.
-- The `test_mode` tree reaches 133.0 ps of slew on its estimate against the
-  128 ps that the tree builder aims at.
-- The clock guard prints a warning in r26 because its own margin is 5 ps and
-  the window is met with 3.0 ps at the low end (4.2 ps in r19); it changes
-  nothing.
-- `signoff`'s size check notes 44,100 cells against the lock's `cells` of
-  100,000, which it reads as its planned size (ceiling 150,000); the plan's
-  corrected estimate is 44,000.
-- r26 took 237 minutes, r19 184 and r18 246 on the same thread count; the
-  differences were not traced beyond the ECO's route (below).
-- The detailed router's result depends on the host, not on the processor
-  name it gives: r24, r25 and r26 ran on a machine named as r19's and routed
-  as r20's did (runs/r24_release_slew.rst).
-- The ECO's detailed route of about 150 nets runs the router's passes over
-  the whole block and takes about as long as the full route (55 minutes in
-  r24; the whole ECO stage 65 minutes in r26); not traced.
-- The ECO prints its figures after its route and does not repair again on
-  them; a miss left there is failed by `signoff`, as on the second routing
-  solution. Its 5% electrical margin is what covers the change that its new
-  wires make; its hold margin of 2 ps is taken on its own timing, which
-  reads clk port paths about 2.5 ps optimistic (above).
+- The abutment check runs the DRC deck on a 6 um band each side of the edge.
+- The Liberty views carry input pin capacitance at its maximum only.
+- Hold repair at the tree stage adds about 2,900 buffers (0.65 mW in r26).
+- `smp_in_valid` reaches the word counter before any register.
+- The `test_mode` tree reaches 133.0 ps of slew on its estimate (aim 128 ps).
+- The clock guard warns at a 3.0 ps low-end margin under its own 5 ps, and
+  changes nothing.
+- `signoff`'s size check reads the lock's 100,000 cells as the planned size.
+- The detailed router's result depends on the host, not its processor name.
+- The ECO's route of about 170 nets runs the router over the whole block
+  (about 60 minutes).
 
-Own checks, each seen to fail once on a deliberately bad input: floorplan
-(orientation and die aspect), placed design, Vt share and start utilization,
-four-state reset states (Icarus), scan shift through all 16 chains, clock
-insertion and skew, Liberty views against extracted timing at both ends, the
-hand-off package in plain OpenSTA, LEF against GDS, the abutment check, the
-clock estimate comparison, the ECO's DRT-1231 recovery (a stand-in router
-that fails once and three times) and its pin access check (a changed
-flip-flop whose D pin has no access point).
-
-The block has one level, so flat timing across a hierarchy does not apply.
+Own checks, each seen to fail once on a deliberately bad input: floorplan,
+placed design, Vt share, four-state reset, scan shift, clock insertion and
+skew, Liberty views, the hand-off package, LEF against GDS, abutment, the
+clock estimate, and the ECO's DRT-1231 recovery and pin access check. The
+block has one level, so flat timing across a hierarchy does not apply.
 
 ## Tools
 
