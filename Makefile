@@ -344,6 +344,20 @@ check-vt-negative: $(VT_DB) $(VT_START_DB) | $(CHECK_BUILD)
 	  echo "check-vt passed a 10% SLVT limit"; exit 1; fi
 	grep "CHECK VT FAIL" $(CHECK_BUILD)/negative_vt.log
 
+# WORKLOAD POWER ESTIMATE
+# The workload bench on a stage's netlist gives its switching activity, and OpenROAD's report_power reads it on
+# placement estimates (or STAGE_POWER_PARASITICS: a SPEF, or global_routing), to judge a change before routing.
+STAGE_POWER_DB ?= $(BUILD)/4_cts.odb
+STAGE_POWER_PARASITICS ?= placement
+STAGE_POWER_DIR ?= $(BUILD)/power/$(basename $(notdir $(STAGE_POWER_DB)))
+.PHONY: stage-power
+stage-power: $(STAGE_POWER_DB)
+	SIM_CORES=$(NUM_CORES) bash scripts/workload_activity.sh $< $(STAGE_POWER_DIR)
+	STAGE_IN=$(abspath $<) POWER_ACTIVITY=$(abspath $(STAGE_POWER_DIR))/workload.saif \
+	  POWER_TABLE=$(abspath $(STAGE_POWER_DIR))/power.tsv POWER_PARASITICS=$(STAGE_POWER_PARASITICS) \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(STAGE_POWER_DIR)/power.log scripts/stage_power.tcl
+	$(OPENROAD) -python -no_init -exit scripts/power_groups.py $(STAGE_POWER_DIR)/power.tsv $< $(STAGE_POWER_DIR)/groups.txt
+
 # IR DROP FEED POINTS
 # The crossings of the block's M7 straps with the chip's assumed M8 straps, written
 # into the sign-off configuration.

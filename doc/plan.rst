@@ -390,16 +390,18 @@ acknowledge toggle, after which the core may load the next status.
 Clocks, resets and modes
 ------------------------
 
-* ``clk`` runs every register of the datapath and the ``rclk`` and ``wclk`` pins of
-  every bank. ``pclk`` runs only the APB registers and the APB half of the
-  crossings.
+* ``clk`` runs every register of the datapath and, through a clock gate each,
+  the ``rclk`` and ``wclk`` pins of every bank. ``pclk`` runs only the APB
+  registers and the APB half of the crossings.
 * ``rst_n`` and ``presetn`` are active low. Each is asserted asynchronously and
   released through its own reset synchronizer, whose output then passes two
   plain flip-flops of its domain before it reaches any synchronous reset or
   clock-gate enable. Assertion and release are therefore both synchronous where
   the logic sees them. All other registers reset synchronously, because ASAP7 has
   no scan flip-flop with an asynchronous reset.
-* Reset is ORed into every clock-gate enable, so gated registers see it.
+* Reset is ORed into the enable of every clock gate that runs registers, so gated
+  registers see it. The bank gates take the bank's read and write enables
+  alone, which reset low, and the banks have no reset.
 * A core reset alone keeps the APB registers. After release the core loads the
   whole held configuration once, applies position and length, and raises its
   resync request.
@@ -415,8 +417,16 @@ Clocks, resets and modes
   clocks run at 100 MHz and every clock gate is open.
 
 Clock gates (``ICGx1_ASAP7_75t_R`` behind ``pfs_clock_gate``) sit on the shadow
-bank and the APB registers. Synthesis infers further gates from register
-enables.
+bank, the APB registers and each bank clock pin. Synthesis infers further gates
+from register enables.
+
+The bank gates were added after the freeze (release 1.1). Each bank clock pin
+draws 1.345 pJ on every edge, enabled or not, so the eight banks took 43.0 of
+the block's 73.0 mW on the workload (run r26). Gated, a bank clock toggles only
+in cycles that read or write. The macro acts on enabled edges alone, so the
+outputs are unchanged. The saving comes from cycles without access, which are
+the search before lock, stop and idle time. In locked traffic the enables are
+high in about 98% of cycles, so the saving there is under 1 mW.
 
 Scan
 ----
@@ -479,8 +489,10 @@ shortest loop that cannot be pipelined.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``3e8c524`` (the files in ``rtl/``, unchanged
-since). Its netlist at ``HYPOTHESES`` = 32, with a tie cell for every constant
+The RTL is frozen at commit ``3e8c524``. The files in ``rtl/`` were unchanged
+until the bank clock gates of release 1.1 (commit ``071cd01``), which add two
+gates per bank and a ``test_mode`` input to the elastic buffer and the bank
+wrapper. Its netlist at ``HYPOTHESES`` = 32, with a tie cell for every constant
 input, has 6,949.2 um2 of cells (scan flip-flops counted at their scan size) and
 2,247.2 um2 of banks, 9,196.4 um2 in all. At 48% starting utilization the core
 needs 19,159 um2.
