@@ -79,9 +79,34 @@ proc serpentine {insts bin_height} {
   return $ordered
 }
 
+# BRANCHES
+# A scan link between two branches of the tree (the free tree and each clock gate's) saw 12 to 22 ps of
+# skew at FF from the 5% clock derate on paths that split near the root, and 1,419 of r26's 1,467 scan hold
+# buffers sat on such links. The flops of each branch therefore follow each other in the order, branch by
+# branch from south to north by their mean row, each branch in serpentine order.
+proc branch_of {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+set branches [dict create]
+foreach inst [dict get $flops clk] {
+  dict lappend branches [branch_of $inst] $inst
+}
+set keyed {}
+dict for {branch members} $branches {
+  set rows 0.0
+  foreach inst $members {
+    set rows [expr {$rows + [lindex [centre $inst] 1]}]
+  }
+  lappend keyed [list [expr {$rows / [llength $members]}] $branch]
+}
+set ordered {}
+foreach item [lsort -real -index 0 $keyed] {
+  lappend ordered {*}[serpentine [dict get $branches [lindex $item 1]] $bin_height]
+}
+puts "SCAN clk flops in [dict size $branches] clock branches"
+
 # CHAIN CUTS
 set chains {}
-set ordered [serpentine [dict get $flops clk] $bin_height]
 set total [llength $ordered]
 set start 0
 for {set chain 0} {$chain < $chains_on_clk} {incr chain} {
