@@ -23,6 +23,15 @@ sdc = ["constraints/tadley_pfs_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Release 1.1 goals: power on the workload, and setup slack at SS kept for another routing solution.
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
