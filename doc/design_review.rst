@@ -196,3 +196,50 @@ F11   the ECO and final stages read the SDC before the    high      every stage 
       optimistic for hold at FF, more than the ECO's 2              rounds (``162990f``, ``d92e555``)                   ps of hold at FF
       ps hold margin                                                                                                    (``runs/r27_second_route_f11.rst``)
 ====  ==================================================  ========  ==================================================  ==============================
+
+Review of the bank clock gates
+------------------------------
+
+The bank clock gates (release 1.1, ``071cd01``) were reviewed by two reviewers
+who had no part in them and got the requirements and the change. They
+simulated the gated and ungated elastic buffers side by side under random
+traffic (five seeds of 40,000 cycles, slips, restarts, stops, one-cycle resets
+and ``test_mode`` toggling), with identical outputs in every cycle, and ran
+the changed steps of the tree stage on a copy of r26's database. They found no
+lost or added access, no enable timing fault (setup at least 433 ps at SS,
+hold at least 122 ps at FF on the tree stage) and no fault in scan. They also
+saw that r26's tree hung ``bank_clock_feed_3`` on the net of
+``bank_clock_feed_2``, which the gates now rule out.
+
+====  ==================================================  ========  ==================================================  ===============================
+#     failing case                                        severity  fix                                                 covered by
+====  ==================================================  ========  ==================================================  ===============================
+F12   the tree stage aimed the bank clock gates for 45    high      aim from the measured 75 ps (``bank_gate_delay``    tree stage of ``071cd01``:
+      ps from gate clock to bank pin (25 through the                55 ps), and keep 16 ps for the drift after the      274.2 to 338.1 ps, bank pins
+      gate, 20 through the feed); the first gated tree              root delay decision, measured at 12.5 ps in r26     286.8 to 305.0 ps; open: routed
+      measured 66 to 84 ps, since the gate drives its               and 15.7 ps on the second gated tree (``071cd01``)  in run r28, the extracted tree
+      feed slowly, so every pin landed 21 to 39 ps late                                                                 starts at 279.0 ps, 1.0 ps
+      and the re-hang put four gates on the trunk; the                                                                  under the window
+      tree read 273.7 to 360.2 ps with 86.6 ps of skew
+F13   the workload's enables are high in 52.5% of its     medium    the plan and the run record state the gain by       ``doc/plan.rst`` (clocks);
+      cycles, all of the gain's source, but in 98.0%                operating state; the IR drop check reads the        sign-off ``ir``
+      from the first read on (cycle 4,416 of 9,518), and            banks' own power
+      in 97.9% of the drift test, so locked traffic
+      saves under 1 mW; each bank also draws about 5.3
+      mW against the 4 mW per SRAM that the IR drop
+      figure assumes
+F14   the plan still said that ``clk`` runs every bank    low       plan amended: the bank gates take the bank enables  ``doc/plan.rst``
+      pin directly and that reset is ORed into every                alone, which reset low
+      clock-gate enable
+F15   the late launch step of the tree stage passes a     low       none in 1.1: looked up one pin at a time, the step  tree stage of the change (``run
+      list of names with escaped brackets to                        cut the hold buffers from 3,185 to 3,068 but put    s/r28_power_recovery.rst``)
+      ``get_pins``, which finds none, so                            the tree at 266.7 to 347.7 ps with 81.0 ps of
+      ``insert_buffer`` adds nothing for every launch               skew, outside the window and over the 80 ps limit
+      register but the two enable flip-flops (53
+      warnings RSZ-3015 in r26, 52 on the gated tree)
+F16   in ``shift``, with the platform's sequential        low       none; a project script that times ``shift`` must    sign-off ``slack`` in ``shift``
+      Liberty and SE at 1, OpenSTA drops the ungated                not use the platform Liberty
+      rising arc of every ICG, so gated sinks see only
+      falling arrivals; no flow stage times ``shift``,
+      and ``signoff`` reads its own Liberty
+====  ==================================================  ========  ==================================================  ===============================
