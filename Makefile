@@ -57,7 +57,7 @@ STAGE_COMMON := flow/load.tcl flow/fingerprint.tcl
 $(eval $(call stamp,synth,$(RTL_FILES) flow/synth.tcl,\
   $(RTL_FILES) $(HYPOTHESES) $(ASAP7_USE_VT) $(ABC_CLOCK_PERIOD_IN_PS) $(CLOCK_GATE_MIN_FLOPS) $(SYNTH_DONT_USE)))
 $(eval $(call stamp,outline,$(BUILD)/1_synth.v flow/floorplan.tcl $(STAGE_COMMON),\
-  $(START_UTILIZATION) $(DIE_ASPECT) $(CORE_MARGIN_Y) $(CORE_MARGIN_X_MIN) $(MACRO_WEST_ORIENT) $(MACRO_EAST_ORIENT) $(MACRO_PIN_HALO) $(MACRO_BACK_HALO) $(MACRO_BLOCK_X)))
+  $(START_UTILIZATION) $(DIE_ASPECT) $(DIE_WIDTH) $(CORE_WIDTH) $(CORE_MARGIN_Y) $(CORE_MARGIN_X_MIN) $(MACRO_WEST_ORIENT) $(MACRO_EAST_ORIENT) $(MACRO_PIN_HALO) $(MACRO_BACK_HALO) $(MACRO_BLOCK_X)))
 $(eval $(call stamp,pins,$(BUILD)/2_1_outline.odb flow/pins.tcl $(STAGE_COMMON),\
   $(PIN_LAYERS_WEST_EAST) $(PIN_LAYER_NORTH_SOUTH)))
 $(eval $(call stamp,taps,$(BUILD)/2_2_pins.odb flow/taps.tcl $(STAGE_COMMON),$(TAP_DISTANCE)))

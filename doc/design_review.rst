@@ -243,3 +243,24 @@ F16   in ``shift``, with the platform's sequential        low       none; a proj
       falling arrivals; no flow stage times ``shift``,
       and ``signoff`` reads its own Liberty
 ====  ==================================================  ========  ==================================================  ===============================
+
+Review of run r28
+-----------------
+
+Run r28 carried the bank clock gates through routing to ``signoff``
+(``runs/r28_power_recovery.rst``).
+
+====  ==================================================  ========  ==================================================  ===============================
+#     failing case                                        severity  fix                                                 covered by
+====  ==================================================  ========  ==================================================  ===============================
+F17   r28: the floorplan sizes the die from the netlist   high      the floorplan keeps the frozen die and core         gated netlist placed at 100.980
+      at 48% starting utilization, so the smaller                   (``DIE_WIDTH`` 100.980 um, ``CORE_WIDTH`` 96.984    x 201.960 um, 47.6% at start,
+      netlist of the bank clock gates shrank the outline            um) and fails where the cells would need more       ``check-floorplan`` and
+      to 100.710 x 201.420 um, which a column of copies                                                                 ``check-placed`` pass; the
+      would not abut at the frozen pitch                                                                                release run of 1.1
+F18   r28 ran in the working checkout, and a commit made  medium    trial runs use a clone of their own, as release     the records of later runs
+      there during the run put its stitch stage out of              runs do
+      date, so an own check's make began to rebuild the
+      flow and only four own checks ran on the trial's
+      database
+====  ==================================================  ========  ==================================================  ===============================

@@ -33,6 +33,9 @@ export DIE_ASPECT          = 2.0
 export DIE_AREA_MAX        = 20500
 export CORE_MARGIN_Y       = 2.16
 export CORE_MARGIN_X_MIN   = 1.9
+# The outline frozen at RTL freeze, kept by later releases so that copies still abut at the same pitch.
+export DIE_WIDTH           = 100.980
+export CORE_WIDTH          = 96.984
 export MACRO_WEST_ORIENT   = R0
 export MACRO_EAST_ORIENT   = MY
 export MACRO_PIN_HALO      = 4.0

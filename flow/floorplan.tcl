@@ -45,6 +45,20 @@ while 1 {
   }
   incr steps
 }
+# FROZEN OUTLINE
+# A later netlist keeps the frozen die and core where its cells fit them, since a smaller netlist would
+# otherwise shrink the outline that the chip abuts (the bank clock gates took it to 100.71 um).
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+  if {$die_width > $::env(DIE_WIDTH) + 1e-6} {
+    error "the cells need a die $die_width um wide, over the frozen $::env(DIE_WIDTH) um"
+  }
+  set die_width $::env(DIE_WIDTH)
+  set die_height [expr {$die_width * $::env(DIE_ASPECT)}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+  set core_width $::env(CORE_WIDTH)
+  set margin_x [expr {($die_width - $core_width) / 2}]
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

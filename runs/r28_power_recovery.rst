@@ -146,3 +146,52 @@ after one repair round. Two figures moved against r26:
   ps offset from r17, where this tree read only 4.8 ps later once
   extracted. The clock stage only warned, since lifting the whole tree by
   one delay buffer would push its 340.9 ps end past its own margin.
+
+Its ``signoff`` passed (``runs/excerpts/signoff_r28.txt``)::
+
+    SIGNOFF PASS tadley_pfs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==================  ==================
+figure                      r26 (1.0.1)         r28 (bank gates)
+==========================  ==================  ==================
+power on the workload       73.01 mW            52.50 mW
+banks                       44.29 mW            23.92 mW
+clock network               7.30 mW             7.10 mW
+hold buffers                3,531 (0.65 mW)     3,880 (0.78 mW)
+setup slack, every mode     +60.9 ps            +27.1 ps
+hold slack, every mode      +0.3 ps             +1.07 ps
+clock latency and skew, SS  336.0 ps, 53.0 ps   303.6 ps, 49.9 ps
+static IR drop              1.26%               0.69%
+die                         100.980 x 201.960   100.710 x 201.420
+placed cells                53,189              53,051
+==========================  ==================  ==================
+
+The power table by group is ``runs/excerpts/power_groups_r28.txt``, beside
+r26's ``power_groups_r26.txt``. The banks fall by 20.37 mW, all of it
+internal power of their clock pins. The estimate at the tree stage
+(52.08 mW) was 0.42 mW under the sign-off figure.
+
+What went wrong in the run
+--------------------------
+
+- The die shrank to 100.710 x 201.420 um, because the floorplan sizes the
+  outline from the netlist at 48% starting utilization and the changed
+  netlist is smaller. A chip that abuts copies in a column needs the frozen
+  outline, so the floorplan now keeps the frozen die and core
+  (``DIE_WIDTH`` and ``CORE_WIDTH`` in ``flow/config.mk``), and fails where the
+  cells would need a larger die. On the gated netlist it gives 100.980 x
+  201.960 um again at 47.6% starting utilization, within the check's 48 +/-
+  1%. The routed figures above are those of the smaller die.
+- Only four own checks ran on this database (floorplan, placed design, Vt
+  share and four-state reset, all passed). The run used the working
+  checkout, and the branch-ordered scan chains were committed there while it
+  ran, so the scan shift check's make found the stitch stage out of date and
+  began to rebuild the flow from it. We stopped that rebuild after
+  ``signoff`` had ended. ``signoff`` itself had copied the final database
+  before the rebuild began. A trial run must use a clone of its own, as the
+  release runs do.
+- The sign-off goals of 1.1 were added after this ``signoff`` had started,
+  so it judged only the lock's three goals. Its figures meet both new goals
+  (52.50 mW, +27.1 ps).
+- The extracted clock tree starts 1.0 ps under the window (above). The
+  project's clock tree check did not run on this database.

@@ -83,7 +83,8 @@ the 50,000-cell estimate, so the planned size in the plan was corrected to about
   workload (`runs/excerpts/power_groups_r26.txt`), and the scan chains
   follow the clock tree's branches, which halves the tree stage's hold
   buffers. The workload estimate at the tree stage falls from 72.69 to
-  51.94 mW (`runs/r28_power_recovery.rst`). The sign-off configuration holds
+  51.94 mW, and the routed trial of the gates signs off at 52.50 mW
+  (`runs/r28_power_recovery.rst`, `runs/excerpts/power_groups_r28.txt`). The sign-off configuration holds
   the goals of 1.1: at most 70.0 mW and at least +20 ps of setup slack.
 
 ## Closed and open
@@ -105,8 +106,10 @@ Open (each in `signoff/pending` with its figure):
 - The bank clock pins sit at 287.4 to 317.5 ps (r26) rather than about 285 ps.
 - One nominal SPEF serves SS, TT and FF, since the kit has one RC model.
 - Release 1.1 has no release run yet. Its routed trial (r28, bank clock
-  gates only) met every ECO figure with setup +28.3 ps, and its extracted
-  clock tree starts at 279.0 ps, 1.0 ps under the window.
+  gates only, without the branch-ordered chains) gave `SIGNOFF PASS` at
+  52.50 mW with setup +27.1 ps, but its extracted clock tree starts at
+  279.0 ps, 1.0 ps under the window, and its die had shrunk with the
+  netlist (100.710 x 201.420 um). The floorplan now keeps the frozen outline.
 
 Seen and left alone:
 
