@@ -32,3 +32,4 @@ r25_eco_margin,signoff_pass,60.9,0.0,0.3,,0,,56524
 r26_release_1_0_1,signoff_pass,60.9,0.0,0.3,,0,,56524
 r24b_second_route,signoff_failed,55.3,0.0,-0.05,,0,,56535
 r27_second_route_f11,signoff_pass,60.7,0.0,1.47,,0,,56538
+r28_bank_clock_gates,signoff_pass,27.1,0.0,1.07,0,0,,53051

@@ -58,7 +58,7 @@ short report excerpts in `runs/excerpts/`).
 | global route overflow | 0 | 0 on every layer | r26 |
 | router violations, DRC deck | 0 | 0 after detailed route and after the ECO route; sign-off `routing` and `drc` pass | r26 |
 | static IR drop | 2% per rail | 1.26% (8.8 mV) | r26 |
-| power on the workload | reported | 73.0 mW (banks 44.3, clock 7.3) | r26 |
+| power on the workload | reported; at most 70.0 mW from release 1.1 | 73.0 mW (banks 44.3, clock 7.3); the trial of 1.1's bank clock gates, 52.5 mW (banks 23.9) | r26; r28 |
 | Liberty views against extracted timing | within 5 ps at both ends of every port arc | worst 0.54 ps over 5,276 arcs (late and early pair) at each of SS, TT and FF; 0 over 5 ps | r26, `make check-liberty` |
 | hand-off package | GDS, LEF, views, netlist, SPEF, SDC, checked | written and checked in plain OpenSTA (`func` and `shift`); one nominal SPEF for all corners (pending) | r26, `make handoff` |
 | LEF against GDS | SIZE and every pin on drawn metal | SIZE 100.98 x 201.96 um equals the GDS boundary; 1,344 pin shapes of 1,328 pins lie on drawn metal of their own net | r26, `make check-lef-gds` |
