@@ -195,3 +195,22 @@ What went wrong in the run
   (52.50 mW, +27.1 ps).
 - The extracted clock tree starts 1.0 ps under the window (above). The
   project's clock tree check did not run on this database.
+
+The candidate of 1.1 before routing
+-----------------------------------
+
+A clean clone of ``5ce209b`` (bank clock gates, branch-ordered chains and
+the frozen outline; ``make grt NUM_CORES=6``, 15:45 to 16:08 UTC) placed
+at 100.980 x 201.960 um and gave these figures. It was not routed in this
+session.
+
+::
+
+    CTS insertion 282.6 to 339.8 ps with 0 root delay buffers, port buffer BUFx12_ASAP7_75t_R, port delay none
+    FINGERPRINT cts instances 54324, cell area 9621.8 um2, HPWL 329728.6 um, wire 0.0 um, vias 0, router violations -, setup ss wns 40.1 ps tns 0.0 ps, hold ff wns 4.6 ps tns 0.0 ps
+    FINGERPRINT grt instances 54675, cell area 9647.4 um2, HPWL 331267.1 um, wire 0.0 um, vias 0, router violations -, setup ss wns 20.4 ps tns 0.0 ps, hold ff wns 4.6 ps tns 0.0 ps
+
+The tree stage inserted 1,793 hold buffers and the global route 351, with
+no overflow on any layer. The tree now has 11.7 ps of margin at the low end
+of the window by the tree stage's own offsets and 2.2 ps at the high end,
+where r28's extraction read 2.8 ps later than its tree stage.
