@@ -63,6 +63,34 @@ proc write_status {status} {
   puts "ECO round $::round $status"
 }
 
+# REPEATED ELECTRICAL REPAIR
+# After the hold repair, repair_design builds a buffer tree for each net from the incremental global route. In the
+# first clean-checkout run of release 1.1 (commit 3679bf7) it stopped there with RSZ-0074 ("found route to 1 pins,
+# expected 2") on an untouched three-pin net, the same net on both routing solutions, and again after the global
+# route had been ended and started anew. The repeat only restores the margin after the hold buffers, so when it
+# stops with RSZ-0074 the stage reads the worst slew and capacitance slack as a share of its limit on the current
+# timing and logs it; it goes on if no pin is over its limit, and fails otherwise. The first repair does not hold
+# the margin everywhere either: on that database the worst slew slack read 4.8% of the limit after the first
+# repair and the hold repair. The next round times the routed result on its own extraction and repairs again
+# where a limit is missed. Any other error stops the stage.
+proc eco_repeat_repair_design {} {
+  if {![catch {repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin} message]} {
+    return
+  }
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  set slew [sta::max_slew_check_slack_limit]
+  set cap [sta::max_capacitance_check_slack_limit]
+  set line [format "worst slew slack %.1f%% and capacitance slack %.1f%% of the limit, margin %d%% and %d%%" \
+    [expr {100.0 * $slew}] [expr {100.0 * $cap}] $::eco_slew_margin $::eco_cap_margin]
+  if {$slew < 0 || $cap < 0} {
+    puts "ECO FAIL repeated electrical repair stopped ($message) with pins over their limit: $line"
+    exit 1
+  }
+  puts "ECO repeated electrical repair stopped ($message), no pin over its limit: $line"
+}
+
 if {!$needed} {
   # Nothing to repair: the database that this round read is the stage's result.
   stage_fingerprint
@@ -87,7 +115,7 @@ if {!$needed} {
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
   repair_timing -setup -setup_margin 0 -repair_tns 100
   repair_timing -hold -hold_margin 2
-  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  eco_repeat_repair_design
   repair_timing -hold -hold_margin 2
 
   # LEGALISATION OF THE NEW AND RESIZED CELLS ALONE (flow/eco_route.tcl)
