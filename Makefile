@@ -456,6 +456,17 @@ check-eco-recovery: $(ECO_TEST_DB) | $(CHECK_BUILD)
 	STAGE_IN=$(abspath $<) FAILS=3 $(OPENROAD) -no_init -exit tests/eco/route_recovery.tcl > $(CHECK_BUILD)/eco_recovery_3.log 2>&1
 	grep "RECOVERY TEST STOPPED" $(CHECK_BUILD)/eco_recovery_3.log
 
+# The ECO's repeated electrical repair with a stand-in repair_design that raises RSZ-0074: it must go on with the
+# SDC's limits, stop with ECO FAIL under a 1 ps slew limit, and pass any other error on.
+.PHONY: check-eco-repeat-repair
+check-eco-repeat-repair: $(ECO_TEST_DB) | $(CHECK_BUILD)
+	for case in limit over other; do \
+	  STAGE_IN=$(abspath $<) CASE=$$case $(OPENROAD) -no_init -exit tests/eco/repeat_repair.tcl \
+	    > $(CHECK_BUILD)/eco_repeat_$$case.log 2>&1; \
+	  grep "REPEAT TEST" $(CHECK_BUILD)/eco_repeat_$$case.log; \
+	  grep -q "REPEAT TEST PASS" $(CHECK_BUILD)/eco_repeat_$$case.log || exit 1; \
+	done
+
 check-pin-access-negative: $(ECO_TEST_DB) | $(CHECK_BUILD)
 	if STAGE_IN=$(abspath $<) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) tests/eco/blocked_pin.tcl \
 	  > $(CHECK_BUILD)/negative_pin_access.log 2>&1; then \

@@ -264,3 +264,21 @@ F18   r28 ran in the working checkout, and a commit made  medium    trial runs u
       flow and only four own checks ran on the trial's
       database
 ====  ==================================================  ========  ==================================================  ===============================
+
+Review of run r29
+-----------------
+
+The first clean-checkout run of release 1.1 (``3679bf7``) stopped in the ECO
+(``runs/r29_release_attempt.rst``).
+
+====  ==================================================  ========  ==================================================  ===============================
+#     failing case                                        severity  fix                                                 covered by
+====  ==================================================  ========  ==================================================  ===============================
+F19   r29: the repeated electrical repair after the       high      when the repeat stops with ``RSZ-0074``, the stage  ``make check-eco-repeat-repair``
+      ECO's hold repair builds each net's buffer tree               logs the worst slew and capacitance slack against   (a stand-in ``repair_design``:
+      from the incremental global route and stopped                 the limit and goes on only with no pin over its     goes on under the SDC's limits,
+      with ``RSZ-0074`` on an untouched three-pin net,              limit; any other error still stops it               stops with ECO FAIL under a 1
+      on both routing solutions, and again after the                (``a02ddc0``); the next round times the routed      ps limit, passes RSZ-0099 on);
+      incremental route was refreshed, so the stage                 result on its own extraction                        release run r30
+      wrote no database
+====  ==================================================  ========  ==================================================  ===============================

@@ -33,3 +33,4 @@ r26_release_1_0_1,signoff_pass,60.9,0.0,0.3,,0,,56524
 r24b_second_route,signoff_failed,55.3,0.0,-0.05,,0,,56535
 r27_second_route_f11,signoff_pass,60.7,0.0,1.47,,0,,56538
 r28_bank_clock_gates,signoff_pass,27.1,0.0,1.07,0,0,,53051
+r29_release_attempt,eco_stopped,31.9,0.0,-2.8,0,0,,54675
