@@ -216,11 +216,11 @@ saw that r26's tree hung ``bank_clock_feed_3`` on the net of
 ====  ==================================================  ========  ==================================================  ===============================
 F12   the tree stage aimed the bank clock gates for 45    high      aim from the measured 75 ps (``bank_gate_delay``    tree stage of ``071cd01``:
       ps from gate clock to bank pin (25 through the                55 ps), and keep 16 ps for the drift after the      274.2 to 338.1 ps, bank pins
-      gate, 20 through the feed); the first gated tree              root delay decision, measured at 12.5 ps in r26     286.8 to 305.0 ps; open: routed
-      measured 66 to 84 ps, since the gate drives its               and 15.7 ps on the second gated tree (``071cd01``)  in run r28, the extracted tree
-      feed slowly, so every pin landed 21 to 39 ps late                                                                 starts at 279.0 ps, 1.0 ps
-      and the re-hang put four gates on the trunk; the                                                                  under the window
-      tree read 273.7 to 360.2 ps with 86.6 ps of skew
+      gate, 20 through the feed); the first gated tree              root delay decision, measured at 12.5 ps in r26     286.8 to 305.0 ps; routed, r28
+      measured 66 to 84 ps, since the gate drives its               and 15.7 ps on the second gated tree (``071cd01``)  started 1.0 ps under the
+      feed slowly, so every pin landed 21 to 39 ps late                                                                 window; release run r30:
+      and the re-hang put four gates on the trunk; the                                                                  287.2 to 346.5 ps, bank pins
+      tree read 273.7 to 360.2 ps with 86.6 ps of skew                                                                  291.6 to 332.5 ps
 F13   the workload's enables are high in 52.5% of its     medium    the plan and the run record state the gain by       ``doc/plan.rst`` (clocks);
       cycles, all of the gain's source, but in 98.0%                operating state; the IR drop check reads the        sign-off ``ir``
       from the first read on (cycle 4,416 of 9,518), and            banks' own power
@@ -256,8 +256,8 @@ Run r28 carried the bank clock gates through routing to ``signoff``
 F17   r28: the floorplan sizes the die from the netlist   high      the floorplan keeps the frozen die and core         gated netlist placed at 100.980
       at 48% starting utilization, so the smaller                   (``DIE_WIDTH`` 100.980 um, ``CORE_WIDTH`` 96.984    x 201.960 um, 47.6% at start,
       netlist of the bank clock gates shrank the outline            um) and fails where the cells would need more       ``check-floorplan`` and
-      to 100.710 x 201.420 um, which a column of copies                                                                 ``check-placed`` pass; the
-      would not abut at the frozen pitch                                                                                release run of 1.1
+      to 100.710 x 201.420 um, which a column of copies                                                                 ``check-placed`` pass; release
+      would not abut at the frozen pitch                                                                                run r30 (``make signoff``)
 F18   r28 ran in the working checkout, and a commit made  medium    trial runs use a clone of their own, as release     the records of later runs
       there during the run put its stitch stage out of              runs do
       date, so an own check's make began to rebuild the

@@ -8,18 +8,19 @@ with a 16-bit phase correction and whole-sample slips, and realigns its lanes
 through eight 128 x 64 SRAM banks so that every output word starts on a pilot.
 Four copies abut in a column and add their correlation energies over a cascade.
 
-**Release 1.0.1 is built from commit `28210e5`** (run r26, a clean-checkout
-`make signoff` and `make handoff`: `SIGNOFF PASS`, all 21 own checks passed,
-both targets status 0, `runs/r26_release_1_0_1.rst`). Every figure in the
-table comes from r26 unless the table names another run. Commits after
-`28210e5` change the flow and the RTL for release 1.1 (below), which has not
-had its release run yet.
+**Release 1.1 is built from commit `a02ddc0`** (run r30, a clean-checkout
+`make signoff` and `make handoff`: `SIGNOFF PASS` with the goals of 1.1,
+all 21 own checks passed, both targets status 0,
+`runs/r30_release_1_1.rst`). Every figure in the table comes from r30
+unless the table names another run. Commits after `a02ddc0` change only the
+records, the README, the pending list and a test of the ECO
+(`make check-eco-repeat-repair`).
 
 <img src="doc/images/layout.png" width="250" alt="routed tadley_pfs">
 
 The picture shows the routed block (100.980 x 201.960 um die, exactly 2:1),
-drawn by `make layout-picture` from the final GDS of the release run r26
-(commit `28210e5`), metal only: M2
+drawn by `make layout-picture` from the final GDS of the release run r30
+(commit `a02ddc0`), metal only: M2
 blue, M3 green, M4 orange, M5 red, M6 purple and M7 teal. The bank block in the
 middle is crossed by the M6 read and write nets and the M5 and M6 supply
 straps.
@@ -33,36 +34,37 @@ short report excerpts in `runs/excerpts/`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off verdict, `func` and `shift`, SS, TT and FF, extracted | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, goals included | r26 |
-| `make signoff` in one piece from a clean clone | every stage, `signoff` and every own check pass | ran in one piece in 237 minutes; `signoff: 0 failed`, all 21 own checks passed, each bad-input test included; `make signoff` and `make handoff` status 0 | r26 |
-| die outline | exactly 2:1 | 100.980 x 201.960 um, 2.0000:1 | r26, `make check-floorplan` |
-| die area (goal) | at most 20,500 um2 | 20,393.9 um2 | r26, sign-off `goals` |
-| setup slack, every mode and corner | at least 0 | +60.9 ps (`func` at SS, `smp_in_valid` into the dwell counter; r19: +60.3 ps) | r26 |
-| hold slack, every mode and corner | at least 0 | +0.3 ps at FF (r19: +0.5 ps); `make worst-paths` reads +0.4 ps in `func` on a one-cell link into the elastic buffer and on `casc_dec_in_phase[1]` into the cascade | r26 |
-| core clock insertion and skew at SS, extracted | 280 to 350 ps, 80 ps | 283.0 to 336.0 ps, 53.0 ps, within 1.4 ps of the tree stage's prediction (283.5 to 337.4 ps; r19: 284.2 to 335.7 ps, 51.6 ps) | r26, `make check-clock-tree` |
-| bank clock pins at SS | early in the window, about 285 ps | 287.4 to 317.5 ps (mean 301.0 ps, leaf registers 306.6 ps), ahead of their launching registers (pending) | r26 |
-| clock estimate against extraction | recorded by level | tree stage estimate 6.9 to 9.4 ps early on average at every level, taken into the window step | r26, `make clock-estimate` |
-| clock ECO on the routed database | none, or a guard that changes nothing | guard only; it changed nothing (it warned: low end 3.0 ps inside the window, under its own 5 ps margin) | r26 |
-| throughput (`bench_words_per_cycle`) | 1.0 word per cycle | 1.000 | r26 |
-| lock from reset, clean pilots (`bench_lock_cycles`) | at most 20,000 cycles | 4,155 | r26 |
+| sign-off verdict, `func` and `shift`, SS, TT and FF, extracted | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, goals 5 of 5 | r30 |
+| `make signoff` in one piece from a clean clone | every stage, `signoff` and every own check pass | ran in one piece; `signoff: 0 failed`, all 21 own checks passed, each bad-input test included; `make signoff` and `make handoff` status 0 | r30 |
+| power on the workload (goal of 1.1) | at most 70.0 mW | 52.40 mW (banks 23.92, clock tree 6.88); release 1.0.1: 73.01 mW (banks 44.29) | r30; r26 |
+| die outline | exactly 2:1 | 100.980 x 201.960 um, 2.0000:1 | r30, `make check-floorplan` |
+| die area (goal) | at most 20,500 um2 | 20,394 um2 | r30, sign-off `goals` |
+| setup slack, every mode and corner | at least 0; at least +20 ps from 1.1 (goal) | +33.9 ps (`func` at SS, `smp_in_valid` into the word counter; r26: +60.9 ps) | r30 |
+| hold slack, every mode and corner | at least 0 | +2.2 ps at FF (a scan link into a correlator accumulator; r26: +0.3 ps) | r30 |
+| core clock insertion and skew at SS, extracted | 280 to 350 ps, 80 ps | 287.2 to 346.5 ps, 59.3 ps (r26: 283.0 to 336.0 ps, 53.0 ps) | r30, `make check-clock-tree` |
+| bank clock pins at SS | early in the window, about 285 ps | 291.6 to 332.5 ps behind their bank clock gates (mean 312.2 ps, leaf registers 313.1 ps) (pending) | r30 |
+| clock estimate against extraction | recorded by level | tree stage estimate 3.5 to 5.2 ps early on average at every level | r30, `make clock-estimate` |
+| clock ECO on the routed database | none, or a guard that changes nothing | guard only; it changed nothing (it warned: high end 3.5 ps inside the window, under its own 5 ps margin) | r30 |
+| throughput (`bench_words_per_cycle`) | 1.0 word per cycle | 1.000 | r30 |
+| lock from reset, clean pilots (`bench_lock_cycles`) | at most 20,000 cycles | 4,155 | r30 |
 | column of four locks, relocks after one reset | within 20,000 cycles | 4,473 and 4,453 | `tests/column` |
 | data latency | at most 10 + D cycles | D + 6 (D + 7 behind an extra word) | bench assertion |
 | cascade latency per copy | exactly 2 cycles each way | 2 | bench assertion |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r26 |
-| RTL line and branch coverage | 90% | 98.4%, 97.1% | r26, and in CI |
-| utilization at start | 48% | 47.97% | r26, `make check-floorplan` and `make check-vt` |
-| SLVT share | at most 35% of cells | 12.1% (placed) | r26, `make check-vt` |
-| cells | about 50,000 planned, corrected to 44,000 | 44,100 logic cells, 53,189 placed | r26 |
-| scan chains, final netlist | 16 (15 on `clk`, 1 on `pclk`) | 16 chains, 241 to 546 long; shift simulation passes | r26, `make check-scan-shift` |
-| `scan_en` and `test_mode` trees | planned, depth and delay recorded | 6 levels, 322 buffers, 475 to 588 ps (estimate); 3 levels, 5 buffers | r26 |
-| global route overflow | 0 | 0 on every layer | r26 |
-| router violations, DRC deck | 0 | 0 after detailed route and after the ECO route; sign-off `routing` and `drc` pass | r26 |
-| static IR drop | 2% per rail | 1.26% (8.8 mV) | r26 |
-| power on the workload | reported; at most 70.0 mW from release 1.1 | 73.0 mW (banks 44.3, clock 7.3); the trial of 1.1's bank clock gates, 52.5 mW (banks 23.9) | r26; r28 |
-| Liberty views against extracted timing | within 5 ps at both ends of every port arc | worst 0.54 ps over 5,276 arcs (late and early pair) at each of SS, TT and FF; 0 over 5 ps | r26, `make check-liberty` |
-| hand-off package | GDS, LEF, views, netlist, SPEF, SDC, checked | written and checked in plain OpenSTA (`func` and `shift`); one nominal SPEF for all corners (pending) | r26, `make handoff` |
-| LEF against GDS | SIZE and every pin on drawn metal | SIZE 100.98 x 201.96 um equals the GDS boundary; 1,344 pin shapes of 1,328 pins lie on drawn metal of their own net | r26, `make check-lef-gds` |
-| abutment of two copies | every cascade pin joined, no new DRC marker | 80 of 80 joined in drawn metal, nothing else at the edge; no new DRC marker in a 6 um band each side of the edge (5,147 markers in the band of one copy and the same 5,147 in the pair) | r26, `make check-abutment` |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | r30 |
+| RTL line and branch coverage | 90% | 98.4%, 97.1% | r30, and in CI |
+| utilization at start | 48% | 47.63% in the frozen outline | r30, `make check-floorplan` and `make check-vt` |
+| SLVT share | at most 35% of cells | 12.6% (placed) | r30, `make check-vt` |
+| cells | about 50,000 planned, corrected to 44,000 | 43,642 cells in sign-off's count (r26: 44,100), 54,689 instances in the routed database before fill | r30 |
+| scan chains, final netlist | 16 (15 on `clk`, 1 on `pclk`), ordered by clock branch from 1.1 | 16 chains, 241 to 546 long; shift simulation passes | r30, `make check-scan-shift` |
+| `scan_en` and `test_mode` trees | planned, depth and delay recorded | 5 levels, 323 buffers, 422 to 524 ps (estimate); 3 levels, 5 buffers | r30 |
+| hold buffers | recorded | 1,793 at the tree stage and 351 at the global route (r26: 2,906 and 625); 14 in the ECO | r30 |
+| global route overflow | 0 | 0 on every layer | r30 |
+| router violations, DRC deck | 0 | 0 after detailed route and after the ECO route; sign-off `routing` and `drc` pass | r30 |
+| static IR drop | 2% per rail | 0.69% (4.8 mV; r26: 1.26%) | r30 |
+| Liberty views against extracted timing | within 5 ps at both ends of every port arc | worst 0.40 ps over 5,276 arcs (late and early pair) at each of SS, TT and FF; 0 over 5 ps | r30, `make check-liberty` |
+| hand-off package | GDS, LEF, views, netlist, SPEF, SDC, checked | written and checked in plain OpenSTA (`func` and `shift`); one nominal SPEF for all corners (pending) | r30, `make handoff` |
+| LEF against GDS | SIZE and every pin on drawn metal | SIZE 100.98 x 201.96 um equals the GDS boundary; 1,344 pin shapes of 1,328 pins lie on drawn metal of their own net | r30, `make check-lef-gds` |
+| abutment of two copies | every cascade pin joined, no new DRC marker | 80 of 80 joined in drawn metal, nothing else at the edge; no new DRC marker in a 6 um band each side of the edge (5,092 markers in the band of one copy and the same 5,092 in the pair) | r30, `make check-abutment` |
 
 The count at `HYPOTHESES` = 32, the largest legal value, is about 12% short of
 the 50,000-cell estimate, so the planned size in the plan was corrected to about
@@ -75,65 +77,71 @@ the 50,000-cell estimate, so the planned size in the plan was corrected to about
   padding, checks pin access before routing, recovers DRT-1231 in at most
   three rounds and keeps a 5% electrical margin, so that the flow also closes
   on the routed database of a second host (r20, r24 to r26).
-- **After 1.0.1, towards 1.1** (not released): every stage and script that
-  reads the SDC on a routed database reads its SPEF first, and the ECO
-  repairs in rounds on its own extraction (F11; the second routing solution
-  now passes, run r27). Each bank's read and write clocks are gated by their
-  enables, since the bank clock pins drew 43.0 of the 73.0 mW on the
-  workload (`runs/excerpts/power_groups_r26.txt`), and the scan chains
-  follow the clock tree's branches, which halves the tree stage's hold
-  buffers. The workload estimate at the tree stage falls from 72.69 to
-  51.94 mW, and the routed trial of the gates signs off at 52.50 mW
-  (`runs/r28_power_recovery.rst`, `runs/excerpts/power_groups_r28.txt`). The sign-off configuration holds
-  the goals of 1.1: at most 70.0 mW and at least +20 ps of setup slack.
+- **1.1** (`a02ddc0`, run r30): 52.40 mW on the workload against 73.01 mW.
+  Each bank's read and write clocks are gated by their enables, since the
+  bank clock pins drew 43.0 of 1.0.1's 73.0 mW
+  (`runs/excerpts/power_groups_r26.txt`, `power_groups_r30.txt`); the scan
+  chains follow the clock tree's branches (hold buffers 3,531 to 2,158); the
+  floorplan keeps the frozen outline. Every stage that reads the SDC on a
+  routed database reads its SPEF first, and the ECO repairs in rounds on its
+  own extraction (F11, r27). The first release run (r29) stopped in the ECO
+  on `RSZ-0074`, which the ECO now handles (F19). The sign-off configuration
+  holds the goals of 1.1: at most 70.0 mW and at least +20 ps of setup slack.
 
 ## Closed and open
 
 Closed:
 
-- `SIGNOFF PASS` on clean-checkout release runs of 1.0 (r19) and 1.0.1 (r26),
-  with every own check passing.
-- The second routing solution (seed 1): `SIGNOFF PASS` with the ECO in
-  rounds on wired arrivals, hold +1.47 ps at FF (r27,
-  `runs/r27_second_route_f11.rst`).
-- The clock insertion window, the hand-off package, the abutment check and
-  the worst-path excerpts (`runs/excerpts/worst_paths_r26.txt`).
-- The review table, R1 to R14, S1 to S6 and F1 to F11, each with its test or run
-  (`doc/design_review.rst`).
+- `SIGNOFF PASS` on clean-checkout release runs of 1.0 (r19), 1.0.1 (r26)
+  and 1.1 (r30), with every own check passing; 1.1 meets its power and setup
+  goals.
+- The second routing solution (seed 1) of 1.0.1's flow with the ECO in
+  rounds: `SIGNOFF PASS`, hold +1.47 ps at FF (r27).
+- The clock insertion window (r28's trial tree started 1.0 ps under it; r30
+  reads 287.2 to 346.5 ps), the hand-off package, the abutment check and the
+  worst-path excerpts (`runs/excerpts/worst_paths_r30.txt`).
+- The review table, R1 to R14, S1 to S6 and F1 to F19, each with its test or
+  run (`doc/design_review.rst`).
 
 Open (each in `signoff/pending` with its figure):
 
-- The bank clock pins sit at 287.4 to 317.5 ps (r26) rather than about 285 ps.
+- The bank clock pins sit at 291.6 to 332.5 ps (r30) rather than about 285 ps.
 - One nominal SPEF serves SS, TT and FF, since the kit has one RC model.
-- Release 1.1 has no release run yet. Its routed trial (r28, bank clock
-  gates only, without the branch-ordered chains) gave `SIGNOFF PASS` at
-  52.50 mW with setup +27.1 ps, but its extracted clock tree starts at
-  279.0 ps, 1.0 ps under the window, and its die had shrunk with the
-  netlist (100.710 x 201.420 um). The floorplan now keeps the frozen outline.
+- The second routing solution of 1.1 (seed 1, r31): routed with 0
+  violations, ECO met in two rounds (setup +35.5 ps, hold +1.5 ps at FF on
+  the flow's extraction); its `signoff` had not ended when this README was
+  written (`runs/r31_second_route_1_1.rst`).
 
 Seen and left alone:
 
 - The abutment check runs the DRC deck on a 6 um band each side of the edge.
 - The Liberty views carry input pin capacitance at its maximum only.
-- Hold repair at the tree stage added 2,906 buffers in r26 (0.65 mW in all,
-  with the later stages' 625), 1,101 of them on input ports with a minimum
-  input delay of 0 ps (`runs/excerpts/hold_paths_r26.txt`).
+- Hold buffers: 2,158 in r30 (0.71 mW); in r26, 1,101 of 2,906 served input
+  ports with a minimum input delay of 0 ps (`runs/excerpts/hold_paths_r26.txt`);
+  changing that delay is an interface change, not made.
 - The tree stage's late launch into the banks finds none of its registers by
   name (F15), and made to work it puts the tree outside the window.
-- `smp_in_valid` reaches the word counter before any register.
-- The `test_mode` tree reaches 133.0 ps of slew on its estimate (aim 128 ps).
-- The clock guard warns at a 3.0 ps low-end margin under its own 5 ps, and
+- `smp_in_valid` reaches the word counter before any register; it limits
+  setup at SS.
+- The `scan_en` tree reaches 137.3 ps of slew on its estimate (aim 128 ps);
+  sign-off's worst slew is 291.2 ps against 320 ps.
+- The clock guard warns at a 3.5 ps high-end margin under its own 5 ps, and
   changes nothing.
+- The ECO's repeated electrical repair stops with `RSZ-0074` on an untouched
+  net on both routing solutions of 1.1; the stage goes on with no pin over
+  its limit (F19). The cause inside OpenROAD was not found.
 - `signoff`'s size check reads the lock's 100,000 cells as the planned size.
 - The detailed router's result depends on the host, not its processor name.
-- The ECO's route of about 170 nets runs the router over the whole block
-  (about 60 minutes).
+- The ECO's route of a few dozen nets runs the router over the whole block
+  (about 50 minutes).
 
 Own checks, each seen to fail once on a deliberately bad input: floorplan,
 placed design, Vt share, four-state reset, scan shift, clock insertion and
 skew, Liberty views, the hand-off package, LEF against GDS, abutment, the
-clock estimate, and the ECO's DRT-1231 recovery and pin access check. The
-block has one level, so flat timing across a hierarchy does not apply.
+clock estimate, the ECO's DRT-1231 recovery and pin access check, and (run
+on r29's routed database, outside `make signoff`) the ECO's handling of
+`RSZ-0074`. The block has one level, so flat timing across a hierarchy does
+not apply.
 
 ## Tools
 
@@ -157,6 +165,7 @@ and Python 3 with NumPy and pytest.
 | `make views`, `make check-liberty` | the early and late Liberty views and their comparison with extracted timing at both ends of every port arc |
 | `make check-lef-gds`, `make check-abutment` | LEF size and pins against the hand-off GDS; two copies stacked north to south: cascade pins joined in drawn metal, nothing else at the edge, DRC deck on the shared edge |
 | `make worst-paths`, `make clock-estimate` | the five worst setup paths at SS and hold paths at FF; the tree stage's clock estimate against the final extraction, level by level |
+| `make check-eco-repeat-repair` | the ECO's handling of `RSZ-0074` in its repeated electrical repair, with a stand-in `repair_design`: it must go on under the SDC's limits, stop with `ECO FAIL` under a 1 ps slew limit, and pass any other error on (`ECO_TEST_DB`, a routed database) |
 | `make check-eco-recovery`, `make check-pin-access-negative` | the ECO's DRT-1231 recovery with a stand-in router that fails once (it must route again) and three times (it must stop); the ECO's pin access check on a changed flip-flop whose D pin has no access point (it must fail on that pin) and on the same after one move (it must pass) |
 | `make fingerprints` | every stage's fingerprint line (instances, cell area, HPWL, wire, vias, router markers, WNS and TNS where the stage times) with the host's processor, into `build/flow/reports/fingerprints.txt`; `make signoff` runs it |
 | `make second-route` | a second routing solution: the detailed route again from this build's global route with a seed that shuffles the router's net order (`ALT_DRT_SEED`, 1, with 0.1 swaps per net), in `build/flow_seed1/`, carried through the ECO, clock, fill and final stages to `signoff` and every own check |
