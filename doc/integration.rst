@@ -92,18 +92,18 @@ Clock and timing
 ----------------
 
 * ``clk`` must reach the block's registers 280 to 350 ps after its port at SS.
-  The final layout of release 1.0 (run r19, the same as r18) gives 284.2 to
-  335.7 ps with 51.6 ps of skew (166.2 to 204.8 ps at FF), and the bank clock
-  pins sit at 287.2 to 317.6 ps, ahead of the registers that launch their
-  inputs. ``pclk`` runs at
+  The final layout of release 1.1 (run r30) gives 287.2 to 346.5 ps with
+  59.3 ps of skew (159.8 to 205.6 ps at FF), and the bank clock pins, behind
+  their bank clock gates, sit at 291.6 to 332.5 ps (release 1.0, run r19:
+  284.2 to 335.7 ps, bank pins 287.2 to 317.6 ps). ``pclk`` runs at
   100 MHz, asynchronous to ``clk``.
 * Port budgets count from the mean clock arrival at the block's registers,
-  which sign-off reads on the final layout of r19 as 307.2 ps at SS, 227.1 ps
-  at TT and 182.1 ps at FF for ``clk``. The hand-off SDCs name one register
-  whose clock pin is within 0.2 ps of that mean at SS, TT and FF
-  (``u_peak_timing.greater_energy[5]`` for ``clk`` and
-  ``u_apb_registers.snapshot[103]`` for ``pclk`` on r18 and r19; the script chooses
-  it again on each layout and names it in the SDC's header). The chip's
+  which sign-off reads on the final layout of r30 as 313.4 ps at SS, 229.9 ps
+  at TT and 183.2 ps at FF for ``clk`` (r19: 307.2, 227.1 and 182.1 ps). The
+  hand-off SDCs name one register whose clock pin lies near that mean
+  (on r30, ``status_held[99]`` for ``clk``, within 0.4 ps at SS, TT and FF,
+  and ``u_apb_registers.snapshot[159]`` for ``pclk``, within 3.4 ps; the
+  script chooses it again on each layout and names it in the SDC's header). The chip's
   clock tree must balance the resampler and equalizer registers that face the
   block to that arrival, and any offset between them comes out of the
   budgets.
@@ -136,9 +136,10 @@ For hold at the shared edge, the cascade outputs hold for 25 ps after the
 driving copy's mean clock arrival (minimum output delay -25 ps), and the inputs
 need nothing after the receiving copy's (minimum input delay 0). Hold is
 therefore met while the receiving copy's clock port is at most 25 ps later than
-the driving copy's. On the final layout of r19 at FF the cascade has 13.1 ps of
-hold slack beyond those 25 ps at its outputs and 0.5 ps at its inputs, after the
-8 ps hold uncertainty (sign-off's ``output_hold`` and ``hold`` items).
+the driving copy's. On the final layout of r30 at FF the cascade has 15.4 ps of
+hold slack beyond those 25 ps at its outputs and 2.6 ps at its inputs, after the
+8 ps hold uncertainty (sign-off's ``output_hold`` item and
+``runs/excerpts/worst_paths_r30.txt``; r19: 13.1 and 0.5 ps).
 
 Supply
 ------
@@ -152,11 +153,13 @@ VSS at y = 15 + 20k um, 90 points a rail (``signoff/tadley_pfs.power.toml``,
 written by ``make power-sources``). The figure below holds for a chip grid at
 least that dense.
 
-The drop inside the block is 1.26% (8.8 mV, runs r17, r18 and r19) against the block's own limit of 2%
-per rail, and the drop in the chip grid above M7 comes on top of it. This is an
-estimate. The sign-off takes the bank power from the SRAM Liberty, about 5.5 mW a
-bank on the workload (44.3 of the block's 73.0 mW), above the 4 mW per SRAM that
-the requirements assume.
+The drop inside the block is 0.69% (4.8 mV, run r30; 1.26% in r17 to r26, before
+the bank clock gates) against the block's own limit of 2% per rail, and the drop
+in the chip grid above M7 comes on top of it. This is an estimate. The sign-off
+takes the bank power from the SRAM Liberty: about 3.0 mW a bank on the workload
+(23.9 of the block's 52.4 mW, r30), since the banks' clocks are gated in the
+cycles before lock, but about 5.3 mW a bank in locked traffic (F13 in
+``doc/design_review.rst``), above the 4 mW per SRAM that the requirements assume.
 
 Scan
 ----
