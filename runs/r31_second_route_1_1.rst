@@ -39,6 +39,15 @@ the extracted tree reads 287.5 to 346.6 ps against 287.2 to 346.5 ps.
 Sign-off
 --------
 
-``signoff`` and the own checks on this final database started at 22:43
-UTC and had not ended when this record was written; until they have, this
-solution is listed as open (``own:second_route_1_1`` in ``signoff/pending``).
+``signoff`` passed on this final database::
+
+    SIGNOFF PASS tadley_pfs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with ``setup_slack_ns=0.036167``, ``hold_slack_ns=0.000705`` (+0.7 ps at
+FF), power 52.40 mW on the workload and IR drop 0.69%. All 21 own checks
+passed (``make check-clock-tree``: 287.5 to 346.6 ps at SS, skew 59.1 ps),
+and ``make second-route`` ended at 00:01 UTC with ``signoff: 0 failed`` and
+status 0. So a second routing solution of the 1.1 flow also reaches
+``SIGNOFF PASS``.
+
+Record row: ``r31_second_route_1_1`` in ``runs/runs.csv``.

@@ -97,6 +97,9 @@ Closed:
   goals.
 - The second routing solution (seed 1) of 1.0.1's flow with the ECO in
   rounds: `SIGNOFF PASS`, hold +1.47 ps at FF (r27).
+- The second routing solution (seed 1) of 1.1: `SIGNOFF PASS`, setup
+  +36.2 ps, hold +0.7 ps at FF, 52.40 mW, all 21 own checks (r31,
+  `runs/r31_second_route_1_1.rst`).
 - The clock insertion window (r28's trial tree started 1.0 ps under it; r30
   reads 287.2 to 346.5 ps), the hand-off package, the abutment check and the
   worst-path excerpts (`runs/excerpts/worst_paths_r30.txt`).
@@ -107,11 +110,6 @@ Open (each in `signoff/pending` with its figure):
 
 - The bank clock pins sit at 291.6 to 332.5 ps (r30) rather than about 285 ps.
 - One nominal SPEF serves SS, TT and FF, since the kit has one RC model.
-- The second routing solution of 1.1 (seed 1, r31): routed with 0
-  violations, ECO met in two rounds (setup +35.5 ps, hold +1.5 ps at FF on
-  the flow's extraction); its `signoff` had not ended when this README was
-  written (`runs/r31_second_route_1_1.rst`).
-
 Seen and left alone:
 
 - The abutment check runs the DRC deck on a 6 um band each side of the edge.
