@@ -374,6 +374,7 @@ include flow/clock_estimate.mk
 
 # HAND-OFF PACKAGE
 include flow/handoff.mk
+include flow/rev2.mk
 
 # SIGN-OFF
 # Every level from a clean checkout to the GDS, then the sign-off run and the project's own checks on the
