@@ -142,7 +142,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 .PHONY: test test-model test-function test-reset test-column test-flow
-TEST_STEPS := test-model test-function test-reset test-column test-flow
+TEST_STEPS := test-model test-function test-rev2 test-reset test-column test-flow
 
 test:
 	@passed=0; failed=0; \
@@ -388,10 +388,25 @@ OWN_CHECKS := check-floorplan check-placed check-vt check-reset-x check-scan-shi
 # The sign-off run's own folder follows the build folder, so that a second build (make second-route) keeps its own.
 SIGNOFF_OUT ?= $(if $(filter build/flow,$(BUILD)),build/signoff/tadley_pfs,$(BUILD)/signoff)
 
-.PHONY: signoff
+# The whole sign-off: release 1.1, its IR drop in locked traffic, and revision 2 (flow/rev2.mk). Each part runs
+# even after another failed.
+.PHONY: signoff signoff-base signoff-locked
 signoff:
+	@failed=0; \
+	for part in signoff-base signoff-locked signoff-rev2; do \
+	  if $(MAKE) $$part; then echo "PASSED $$part"; else echo "FAILED $$part"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "signoff of 1.1 and revision 2: $$failed parts failed"; [ $$failed -eq 0 ]
+
+# Static IR drop at the SRAM power that the limit assumes, over the workload's locked traffic.
+signoff-locked:
+	$(SIGNOFF) run signoff/tadley_pfs_locked.toml -D build=$(BUILD) --only power,ir -j $(SIGNOFF_CORES) \
+	  --out build/signoff/tadley_pfs_locked 2>&1 | tee $(BUILD)/logs/signoff_locked.log; \
+	grep -q "^PASS  ir " $(BUILD)/logs/signoff_locked.log
+
+signoff-base:
 	@echo "HOST processor \"$$(sed -n 's/^model name[[:space:]]*:[[:space:]]*//p' /proc/cpuinfo | head -1)\", $$(nproc) cpus, $$(free -g | awk '/^Mem:/ {print $$2}') GB"
-	$(MAKE) handoff worst-paths clock-estimate
+	$(MAKE) handoff-base worst-paths clock-estimate
 	@failed=0; rm -f $(BUILD)/logs/signoff.rc; \
 	( $(SIGNOFF) run signoff/tadley_pfs.toml -D build=$(BUILD) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) \
 	  > $(BUILD)/logs/signoff.log 2>&1; \
@@ -441,7 +456,7 @@ second-route-seed: $(BUILD)/5_1_grt.odb
 	cp -a $(ORFS_WORK)/. $(ALT_BUILD)/orfs/
 
 second-route: second-route-seed
-	$(MAKE) BUILD=$(ALT_BUILD) DRT_SEED=$(ALT_DRT_SEED) signoff
+	$(MAKE) BUILD=$(ALT_BUILD) DRT_SEED=$(ALT_DRT_SEED) signoff-base
 
 # ECO SCRIPT TESTS
 # The DRT-1231 recovery of flow/eco_route.tcl with a stand-in router that fails once and then three times, and its

@@ -517,3 +517,64 @@ bank block          x 42.120 to 58.840 um, y 33.792 to 168.192 um
 
 A later RTL change needs a reason from a report, a review finding or a failing
 test, and is recorded with its run.
+
+Revision 2
+----------
+
+Revision 2 adds one sticky flag and a new ID. ``STATUS`` shows a snapshot of the
+core that is up to 200 ns old, so firmware that polls can miss an unlock that is
+followed by a relock between two reads. ``LOCK_LOST`` (``STATUS`` bit 10) is set
+in the cycle in which the copy leaves the locked state for any reason but a
+reset, which is an unlock decision or a sweep start that ends tracking. It stays
+set until ``CLEAR`` and follows bits 8 and 9 in every reset and clear case. ID
+reads ``0x50465302``. Nothing else changes (doc/interface.rst).
+
+Release 1.1 is frozen, so revision 2 is an ECO on its final database. The RTL,
+model and test changes are patches in ``eco/rev2``, which ``make rev2-sources``
+applies to a copy in ``build/rev2/src``. The committed sources stay those of
+1.1, and ``make`` still rebuilds 1.1 from them.
+
+In the RTL the flag is one register in ``pfs_core_control``::
+
+  lock_lost <= (locked && apply_start) || (lock_lost && !clear);
+
+and it reaches the APB side as ``status_held[10]`` and ``snapshot[10]``, over
+the same crossing as the other status bits.
+
+The ECO (``flow/rev2_eco.tcl``) finds every cell and net by register and port
+name and adds 24 cells:
+
+==========================  =====  ==============================================
+function                    cells  built from
+==========================  =====  ==============================================
+``lock_lost``               5      flip-flop, NOR2, AO21, AND2, INV
+``status_held[10]``         4      flip-flop, XOR2, NAND2, OA211
+``snapshot[10]``            6      flip-flop, XNOR2, NAND2, OA211, two INV
+ID and ``STATUS`` read      9      OR5 (2), NOR2 (2), NAND3, INV, OA21, OR2, AO31
+==========================  =====  ==============================================
+
+* ``apply_start`` is a mux of the cascade's decision slots and has no net of its
+  own. In the locked state it is exactly the case in which the next state of
+  ``locked`` is low, since ``apply_lock`` and ``apply_start`` never meet. The
+  flag therefore takes ``locked && !D(locked)``, and the core reset clears it in
+  the same cycle anyway.
+* ``status_held[10]`` and ``snapshot[10]`` copy the logic of their bit 9
+  neighbours from the same registers (toggle, acknowledge and reset), so the
+  new bit is captured in exactly the cycles in which the rest of the word is.
+* The read data keeps its old logic. A read of ID (``apb_paddr[11:2]`` = 0)
+  forces bit 0 low and bit 1 high, and a read of ``STATUS`` (= 8) ORs
+  ``snapshot[10]`` into bit 10, both only while ``apb_psel`` is high,
+  ``apb_pwrite`` low and the APB side out of reset, which is when the register
+  loads read data.
+* Each new flip-flop takes the clock leaf and scan enable of its bit 9
+  neighbour, and enters the scan chain just ahead of it, so the chain stays on
+  one branch of the tree and gains one flip-flop.
+* Only the new cells are legalised, every start cell is locked, and only the
+  nets whose pins changed are rerouted. The ECO rounds of 1.1 then repair
+  timing on the extraction, and the fill and final stages of 1.1 follow. The
+  clock stage is not run again.
+
+The resynthesised revision-2 RTL serves only the equivalence check. The
+sign-off configuration ``signoff/tadley_pfs_rev2.toml`` has the locked limits,
+the goals of 1.1, the ECO's own figures and a ``[frozen]`` table against 1.1's
+final database.

@@ -11,14 +11,14 @@ HANDOFF_SDCS := $(HANDOFF_MODES:%=$(HANDOFF)/tadley_pfs_%.sdc)
 HANDOFF_FILES := $(HANDOFF)/tadley_pfs.gds $(HANDOFF)/tadley_pfs.lef $(HANDOFF)/tadley_pfs.v \
   $(HANDOFF)/tadley_pfs.pg.v $(HANDOFF)/tadley_pfs_nominal.spef $(HANDOFF_SDCS)
 
-.PHONY: handoff check-handoff check-handoff-negative
+.PHONY: handoff handoff-base check-handoff check-handoff-negative
 
 $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_WORK)/negative:
 	mkdir -p $@
 
 # The Liberty views are whatever the views target writes, one or more files per corner. Files of an earlier
 # package that are no longer part of it are removed.
-handoff: views check-handoff
+handoff-base: views check-handoff
 	rm -f $(HANDOFF)/*.lib
 	cp $(or $(VIEWS_LIBS),$(VIEWS_DIR)/tadley_pfs_*.lib) $(HANDOFF)/
 	for corner in $(HANDOFF_CORNERS); do \

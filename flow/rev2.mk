@@ -4,12 +4,14 @@
 REV2 ?= build/rev2
 REV2_SRC := $(REV2)/src
 REV2_PATCHES := $(sort $(wildcard eco/rev2/*.patch))
-REV2_BASE_FILES := design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py)
+REV2_BASE_FILES := design.json $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/reset/*)
 
 $(REV2_SRC)/design.json: $(REV2_BASE_FILES) $(REV2_PATCHES)
 	rm -rf $(REV2_SRC).new $(REV2_SRC)
 	mkdir -p $(REV2_SRC).new
+	mkdir -p $(REV2_SRC).new/tests
 	cp -r rtl tb model design.json $(REV2_SRC).new/
+	cp -r tests/reset $(REV2_SRC).new/tests/
 	for patch in $(REV2_PATCHES); do \
 	  patch -s -d $(REV2_SRC).new -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
@@ -17,8 +19,14 @@ $(REV2_SRC)/design.json: $(REV2_BASE_FILES) $(REV2_PATCHES)
 	  $(REV2_SRC).new/design.json
 	mv $(REV2_SRC).new $(REV2_SRC)
 
-.PHONY: rev2-sources
+.PHONY: rev2-sources test-rev2
 rev2-sources: $(REV2_SRC)/design.json
+
+# The revision's model tests, and its lock, design and bench checks on the patched copy, for CI.
+test-rev2: rev2-sources
+	$(PYTHON) -m pytest -q $(REV2_SRC)/model/test_model.py
+	$(SIGNOFF) run signoff/tadley_pfs_rev2.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/rev2_function
 
 # REVISION 2 SYNTHESIS
 # The patched RTL is synthesised by the flow's own script. The netlist serves the equivalence check alone: the
@@ -79,4 +87,51 @@ $(REV2_FLOW)/6_final.gds: $(REV2_FLOW)/6_final.odb scripts/gds_pins.py
 rev2-patch: $(REV2_FLOW)/r2_1_patch.odb
 rev2-final: $(REV2_FLOW)/6_final.odb
 rev2-gds: $(REV2_FLOW)/6_final.gds
+
+# REVISION 2 HAND-OFF
+# Its views sit beside 1.1's, and its LEF must equal 1.1's, since the pins, the outline and the routed layers stay.
+.PHONY: rev2-handoff rev2-check-lef
+handoff: handoff-base rev2-handoff
+
+rev2-handoff: rev2-gds
+	$(REV2_MAKE) handoff-base
+	$(MAKE) rev2-check-lef
+
+rev2-check-lef:
+	cmp $(BUILD)/handoff/tadley_pfs.lef $(REV2_FLOW)/handoff/tadley_pfs.lef
+	@echo "REV2 LEF equals 1.1's LEF"
+
+# REVISION 2 SIGN-OFF
+# The sign-off run, the IR drop in locked traffic and the own checks on the revision's final database, RTL and
+# hand-off: scan shift through every chain, the four-state reset simulation, clock insertion and skew with the new
+# sinks, the Liberty views, LEF against GDS and the abutment of two copies. The negative checks of these scripts
+# run on 1.1 alone, since the scripts are the same.
+REV2_CHECKS := check-scan-shift check-reset-x check-clock-tree check-liberty check-lef-gds check-abutment
+REV2_SIGNOFF_OUT := build/signoff/tadley_pfs_rev2
+
+.PHONY: signoff-rev2
+signoff-rev2:
+	$(MAKE) rev2-handoff
+	$(REV2_MAKE) worst-paths
+	@failed=0; rm -f $(REV2_FLOW)/logs/signoff.rc; \
+	( $(SIGNOFF) run signoff/tadley_pfs_rev2.toml --record -j $(SIGNOFF_CORES) --out $(REV2_SIGNOFF_OUT) \
+	  > $(REV2_FLOW)/logs/signoff.log 2>&1; \
+	  echo $$? > $(REV2_FLOW)/logs/signoff.rc ) & \
+	for check in $(REV2_CHECKS); do \
+	  if DESIGN_JSON=$(REV2_SRC)/design.json RESET_X_BENCH=$(REV2_SRC)/tests/reset/reset_x_tb.sv \
+	    $(REV2_MAKE) $$check SCAN_SHIFT_DB=$(REV2_FLOW)/6_final.odb CLOCK_TREE_DB=$(REV2_FLOW)/6_final.odb \
+	    CLOCK_TREE_SPEF=$(abspath $(REV2_FLOW))/6_final.spef; then echo "PASSED rev2 $$check"; \
+	  else echo "FAILED rev2 $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	wait; \
+	if $(SIGNOFF) run signoff/tadley_pfs_rev2_locked.toml --only power,ir -j $(SIGNOFF_CORES) \
+	  --out build/signoff/tadley_pfs_rev2_locked > $(REV2_FLOW)/logs/signoff_locked.log 2>&1 && \
+	  grep -q "^PASS  ir " $(REV2_FLOW)/logs/signoff_locked.log; then echo "PASSED rev2 IR drop in locked traffic"; \
+	else echo "FAILED rev2 IR drop in locked traffic"; failed=$$((failed + 1)); fi; \
+	grep -E "^(PASS|FAIL)  (power|ir) |^figures" $(REV2_FLOW)/logs/signoff_locked.log; \
+	cat $(REV2_FLOW)/logs/signoff.log; \
+	[ "$$(cat $(REV2_FLOW)/logs/signoff.rc)" = 0 ] || { echo "FAILED rev2 signoff run"; failed=$$((failed + 1)); }; \
+	tail -1 $(REV2_FLOW)/logs/signoff.log; echo "signoff rev2: $$failed failed"; [ $$failed -eq 0 ]
+else
+handoff: handoff-base
 endif

@@ -17,9 +17,9 @@ awk '/^`timescale/ { scale = $0 }
      keep && /^endmodule/ { exit }' "$cell_library" >> "$build/icg_model.v"
 
 # BUILD
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl_files=$(python3 -c 'import json, os; print(" ".join(json.load(open(os.environ.get("DESIGN_JSON", "design.json")))["files"]))')
 iverilog -g2012 -o "$build/reset_x.vvp" -s reset_x_tb \
-  tests/reset/reset_x_tb.sv $rtl_files sim/fakeregfile_128x64.sv "$build/icg_model.v" \
+  ${RESET_X_BENCH:-tests/reset/reset_x_tb.sv} $rtl_files sim/fakeregfile_128x64.sv "$build/icg_model.v" \
   > "$build/build.log" 2>&1 || { grep -v "sorry: constant selects" "$build/build.log" | tail -n 40; exit 1; }
 
 # RUN

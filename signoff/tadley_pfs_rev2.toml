@@ -24,6 +24,37 @@ sdc = ["constraints/tadley_pfs_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# Revision 2 is an ECO on release 1.1's final database, which keeps its pins, outline, placement and tree.
+[frozen]
+start = "$start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_core_control.lock_lost$_SDFF_PP0_", "status_held[10]$_SDFFE_PP0P_", "u_apb_registers.snapshot[10]$_SDFFE_PP0P_"]
+reason = "the three flip-flops of LOCK_LOST, status_held[10] and snapshot[10] are new sinks on existing leaves of the tree"
+# Goals of release 1.1, which revision 2 keeps.
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+# Figures of the ECO. It adds 24 cells, and the repair rounds may add buffers on the new paths. It reroutes the 24
+# new nets and about 35 that the patch touches (register outputs, port buffer outputs, the old read data, clock
+# leaves, scan enables and scan links), and the router may rip up neighbours of the new cells to fix spacing.
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
