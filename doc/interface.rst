@@ -6,6 +6,11 @@ resets and test controls. Inputs are sampled on the rising edge, and every
 output except ``scan_out`` comes straight from a register. Port timing is in
 the constraints (``constraints/``) and in the locked limits.
 
+This document covers revision 1 (release 1.1) and revision 2, an ECO on release
+1.1 that adds bit 10 of STATUS (LOCK_LOST) and a new ID. Ports, timing, latencies
+and every other register are the same in both revisions. The revision 2 sources
+are release 1.1 with the patches in ``eco/rev2`` applied (``make rev2-sources``).
+
 Ports
 -----
 
@@ -82,36 +87,48 @@ APB3, 32-bit, zero wait states. Reads of unmapped addresses return 0 with
 ``apb_pslverr`` high, and writes to them are ignored with ``apb_pslverr`` high.
 Writes to read-only registers are ignored without an error.
 
-=======  ================  ======  ===========  =================================================
-offset   name              access  reset        fields
-=======  ================  ======  ===========  =================================================
-0x000    ID                RO      0x50465301   block identifier
-0x004    CONTROL           WO      0            0 RESTART: write 1 to raise the resync request;
-                                                1 CLEAR: write 1 to clear the sticky errors;
-                                                reads 0
-0x008    CHAIN             RW      0x00000100   2:0 POSITION; 11:8 LENGTH (0 is taken as 1 and
-                                                values above 8 as 8; a position at or beyond
-                                                the length is taken as the head)
-0x00C    DWELL             RW      128          11:0 dwell in valid words (below 64 taken as 64)
-0x010    DEPTH             RW      16           6:0 buffer depth D in rows (clamped to 4 .. 120)
-0x014    THRESHOLD         RW      0x00010000   31:0 lock threshold on the 36-bit column sum
-0x018    LOOP              RW      0x00060002   4:0 ERR_SHIFT; 11:8 KP_SHIFT; 19:16 KI_SHIFT
-0x01C    SLIP_LATENCY      RW      8            5:0 cycles from request to slip word
-                                                (clamped to 2 .. 63)
-0x020    STATUS            RO      0            0 LOCKED; 1 HEAD; 2 FIRST; 3 RESYNC (own
-                                                request); 8 OCCUPANCY_ERROR; 9 TAG_ERROR
-                                                (8 and 9 sticky until CLEAR)
-0x024    PAIR              RO      0            4:0 h0; 13:8 k0 (the locked pair)
-0x028    PHASE             RO      0            15:0 ``rsm_phase``
-0x02C    PEAK              RO      0            31:0 bits 35:4 of the last sweep's peak (head)
-0x030    COUNTS            RO      0            15:0 slips; 31:16 sweep starts (both wrap)
-0x034    ACTIVE            RO      0            11:0 active dwell; 22:16 active depth;
-                                                29:24 active slip latency
-=======  ================  ======  ===========  =================================================
+=======  ================  ======  ========================  =================================================
+offset   name              access  reset                     fields
+=======  ================  ======  ========================  =================================================
+0x000    ID                RO      0x50465301 (revision 1),  block identifier
+                                   0x50465302 (revision 2)
+0x004    CONTROL           WO      0                         0 RESTART: write 1 to raise the resync request;
+                                                             1 CLEAR: write 1 to clear the sticky bits of
+                                                             STATUS; reads 0
+0x008    CHAIN             RW      0x00000100                2:0 POSITION; 11:8 LENGTH (0 is taken as 1 and
+                                                             values above 8 as 8; a position at or beyond
+                                                             the length is taken as the head)
+0x00C    DWELL             RW      128                       11:0 dwell in valid words (below 64 taken as 64)
+0x010    DEPTH             RW      16                        6:0 buffer depth D in rows (clamped to 4 .. 120)
+0x014    THRESHOLD         RW      0x00010000                31:0 lock threshold on the 36-bit column sum
+0x018    LOOP              RW      0x00060002                4:0 ERR_SHIFT; 11:8 KP_SHIFT; 19:16 KI_SHIFT
+0x01C    SLIP_LATENCY      RW      8                         5:0 cycles from request to slip word
+                                                             (clamped to 2 .. 63)
+0x020    STATUS            RO      0                         0 LOCKED; 1 HEAD; 2 FIRST; 3 RESYNC (own
+                                                             request); 8 OCCUPANCY_ERROR; 9 TAG_ERROR;
+                                                             10 LOCK_LOST (revision 2, reads 0 in
+                                                             revision 1); 8 to 10 sticky until CLEAR
+0x024    PAIR              RO      0                         4:0 h0; 13:8 k0 (the locked pair)
+0x028    PHASE             RO      0                         15:0 ``rsm_phase``
+0x02C    PEAK              RO      0                         31:0 bits 35:4 of the last sweep's peak (head)
+0x030    COUNTS            RO      0                         15:0 slips; 31:16 sweep starts (both wrap)
+0x034    ACTIVE            RO      0                         11:0 active dwell; 22:16 active depth;
+                                                             29:24 active slip latency
+=======  ================  ======  ========================  =================================================
 
 CHAIN and LOOP and THRESHOLD act as soon as the core captures them. DWELL, DEPTH
 and SLIP_LATENCY act at the next sweep start, and ACTIVE shows the values in
-use. Read-only registers show a snapshot of the core that is at most 200 ns old.
+use. Outside the resets, read-only registers show a snapshot of the core that is
+at most 200 ns old.
+
+LOCK_LOST is there for firmware that polls STATUS. LOCKED shows the state at the
+time of the snapshot, so a loss of lock followed by a relock between two reads
+leaves no trace in it. The core sets LOCK_LOST when an unlock or a sweep start is
+applied while the copy tracks, in the cycle in which ``smp_out_locked`` falls. A
+fall of ``smp_out_locked`` through a core reset does not set it, and sweep starts
+while the copy searches leave it alone. CLEAR acts on bits 8 to 10 together. A
+loss that comes after the snapshot that firmware has read and before CLEAR
+reaches the core is therefore cleared without being seen.
 
 Requests that meet
 ------------------
@@ -135,6 +152,8 @@ arrives                                                one more sweep
 head resync and a loop decision due in one cycle       the sweep start is issued and the update is
                                                        dropped
 CLEAR and a new error in one cycle                     the error stays set
+CLEAR and a loss of lock in one cycle (revision 2)     LOCK_LOST stays set
+loss and relock between two STATUS reads (revision 2)  the second read shows LOCK_LOST set
 APB read of a status register while the snapshot       the read returns the old or the new
 changes                                                snapshot, never a mix
 RESTART written on a copy that is not the head         its request travels south and the head
@@ -142,9 +161,23 @@ RESTART written on a copy that is not the head         its request travels south
 ``rst_n`` alone                                        core outputs low; APB registers and reads
                                                        unaffected; after release the core reloads
                                                        the configuration and raises resync
+``rst_n`` alone with LOCK_LOST set (revision 2)        the core clears LOCK_LOST with the rest of
+                                                       its state; until release STATUS can still
+                                                       show the last snapshot taken before the
+                                                       reset; the flag reads 0 within 200 ns of
+                                                       release
 ``presetn`` alone                                      ``apb_pready`` low until release; registers
                                                        return to reset values; the core keeps its
                                                        configuration and runs on
+``presetn`` alone with LOCK_LOST set (revision 2)      the core keeps LOCK_LOST; STATUS reads 0
+                                                       until the first snapshot after release
+                                                       and shows the flag within 200 ns of
+                                                       release
+loss of lock during an APB reset (revision 2)          the core sets LOCK_LOST; the first snapshot
+                                                       after release can date from the assertion
+                                                       of ``presetn`` and miss it; the flag shows
+                                                       from the next snapshot, within 200 ns of
+                                                       release
 APB access in the first cycle after ``presetn``        completes normally once ``apb_pready`` is
 release                                                high
 =====================================================  ==========================================
