@@ -383,7 +383,8 @@ include flow/rev2.mk
 OWN_CHECKS := check-floorplan check-placed check-vt check-reset-x check-scan-shift check-clock-tree \
   check-liberty check-abutment check-lef-gds check-negative check-vt-negative check-reset-x-negative \
   check-scan-shift-negative check-clock-tree-negative check-liberty-negative check-abutment-negative \
-  check-lef-gds-negative check-handoff-negative clock-estimate-negative check-eco-recovery check-pin-access-negative
+  check-lef-gds-negative check-handoff-negative clock-estimate-negative check-eco-recovery check-pin-access-negative \
+  check-rev2-eco-negative
 
 # The sign-off run's own folder follows the build folder, so that a second build (make second-route) keeps its own.
 SIGNOFF_OUT ?= $(if $(filter build/flow,$(BUILD)),build/signoff/tadley_pfs,$(BUILD)/signoff)

@@ -88,6 +88,19 @@ rev2-patch: $(REV2_FLOW)/r2_1_patch.odb
 rev2-final: $(REV2_FLOW)/6_final.odb
 rev2-gds: $(REV2_FLOW)/6_final.gds
 
+# The patch must stop on a database that lacks one of the registers that it looks for, before it changes anything.
+.PHONY: check-rev2-eco-negative
+check-rev2-eco-negative: $(BUILD)/4_cts.odb | $(CHECK_BUILD)
+	STAGE_IN=$(abspath $<) STAGE_OUT=$(abspath $(CHECK_BUILD))/renamed_register.odb \
+	  REGISTER='u_core_control.tag_sticky$$_SDFF_PP0_' NEW_NAME=renamed_tag_sticky \
+	  $(OPENROAD) -no_init -exit tests/eco/rename_register.tcl > $(CHECK_BUILD)/renamed_register.log 2>&1
+	if BUILD_DIR=$(abspath $(CHECK_BUILD)) STAGE_IN=$(abspath $(CHECK_BUILD))/renamed_register.odb \
+	  STAGE_OUT=$(abspath $(CHECK_BUILD))/renamed_register_eco.odb NUM_CORES=$(NUM_CORES) \
+	  $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/rev2_eco.tcl > $(CHECK_BUILD)/negative_rev2_eco.log 2>&1; then \
+	  echo "flow/rev2_eco.tcl passed a database without the tag_sticky register"; exit 1; fi
+	grep -F 'REV2 ECO FAIL no register u_core_control.tag_sticky$$_SDFF_PP0_' $(CHECK_BUILD)/negative_rev2_eco.log
+	test ! -f $(CHECK_BUILD)/renamed_register_eco.odb
+
 # REVISION 2 HAND-OFF
 # Its views sit beside 1.1's, and its LEF must equal 1.1's, since the pins, the outline and the routed layers stay.
 .PHONY: rev2-handoff rev2-check-lef
