@@ -282,3 +282,55 @@ F19   r29: the repeated electrical repair after the       high      when the rep
       incremental route was refreshed, so the stage                 result on its own extraction                        release run r30
       wrote no database
 ====  ==================================================  ========  ==================================================  ===============================
+
+Review of revision 2
+--------------------
+
+Revision 2 (LOCK_LOST in ``STATUS`` bit 10, ID ``0x50465302``, doc/plan.rst)
+was reviewed as the plan was, by readers with no part in it who had the
+requirements and the change. They worked the resets, ``CLEAR`` and the status
+crossing cycle by cycle in a unit bench of the three modules on the patched
+RTL, derived each cell of the gate patch by hand, and traced the scan chains on
+1.1's tree database with and without the patch. The register, the gate patch,
+the crossing of the new bit and the IR drop window showed no fault.
+
+=====  ==================================================  ========  ==================================================  ===============================
+#      failing case                                        severity  fix                                                 covered by
+=====  ==================================================  ========  ==================================================  ===============================
+R2-1   the ECO stage depends on 1.1's final database as a  medium    none in the rules: the start is 1.1's database as   the release record of revision
+       make target, so an edit of a stage script that                ``make`` rebuilds it, and 1.1's stage scripts are   2 gives the stage fingerprints
+       both share (``eco_route.tcl``, ``fill.tcl``,                  frozen with its RTL; the record of each build of    of the rebuilt start against
+       ``extract.tcl``, the SDC) rebuilds 1.1's late                 revision 2 compares the start's stage fingerprints  r30's
+       stages before the patch, and ``[frozen]`` compares            with those of 1.1's release run
+       with that rebuilt start, so it cannot see that the
+       signed-off database was replaced
+R2-2   ``eco/rev2`` held no bench patch, so the 1.1 bench  high      ``eco/rev2/bench.patch``: the new ID, ``STATUS``    ``make test-rev2`` (12 runs),
+       failed 4 of 15 runs on the revision-2 RTL (the old            bit 10 where a locked copy unlocks or sweeps, and   revision-2 coverage and mutants
+       ID in ``gaps`` and ``resets``, ``STATUS`` 0x400               the run ``lock_lost``                               in the sign-off run
+       after an unlock in ``slips`` and ``dwell``) and no
+       run tested LOCK_LOST
+R2-3   both new ``clk`` flip-flops enter one chain (546    low       the integration guide gives both revisions' chains  ``make check-scan-shift`` on
+       to 548) and ``snapshot[10]`` enters the ``pclk``              from the scan shift check, and the plan says where  the revision-2 final database
+       chain (241 to 242), whose output then comes out               the flip-flops go
+       uninverted, so a test program made from the 1.1
+       hand-off mis-compares every bit of chain 15
+R2-4   the interface said that a loss and relock between   low       the row gives the bound: a read that starts 200 ns  run ``lock_lost``, which reads
+       two ``STATUS`` reads shows in the second read; in             or more after the loss shows the flag, unless       after the snapshot has moved on
+       a unit bench a read started 0 to 36 ns after the              ``CLEAR`` reached the core in between
+       relock returned ``0x0000000F`` in 9 of 10 trials,
+       a snapshot from before the loss
+=====  ==================================================  ========  ==================================================  ===============================
+
+Seen in the review and in the bench, and left as they are in both revisions:
+
+* While the core is in reset, ``STATUS`` can keep the last snapshot from before
+  the reset for the whole reset and the first read after release (10 of 46
+  reset phases in the bench), which is older than 200 ns. It was so in 1.1 for
+  bits 0, 3, 8 and 9. The interface gives the bound outside the resets.
+* After an APB reset alone, the first snapshot can date from the assertion of
+  ``presetn``, so the flag shows from the next one, within 200 ns of release.
+* ``CLEAR`` acts on bits 8 to 10 together, so a loss after the snapshot that
+  firmware read and before ``CLEAR`` reaches the core is cleared unseen.
+* The bench shows ``CLEAR`` and a loss in one cycle by writing RESTART with
+  ``CLEAR``, and takes the two as acting in the same core cycle, which holds in
+  simulation but is not tied in the specification.

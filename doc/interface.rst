@@ -153,7 +153,10 @@ head resync and a loop decision due in one cycle       the sweep start is issued
                                                        dropped
 CLEAR and a new error in one cycle                     the error stays set
 CLEAR and a loss of lock in one cycle (revision 2)     LOCK_LOST stays set
-loss and relock between two STATUS reads (revision 2)  the second read shows LOCK_LOST set
+loss and relock between two STATUS reads (revision 2)  a read that starts 200 ns or more after the
+                                                       loss shows LOCK_LOST set, unless CLEAR reached
+                                                       the core in between; an earlier read can
+                                                       return a snapshot from before the loss
 APB read of a status register while the snapshot       the read returns the old or the new
 changes                                                snapshot, never a mix
 RESTART written on a copy that is not the head         its request travels south and the head

@@ -566,9 +566,12 @@ ID and ``STATUS`` read      9      OR5 (2), NOR2 (2), NAND3, INV, OA21, OR2, AO3
   ``snapshot[10]`` into bit 10, both only while ``apb_psel`` is high,
   ``apb_pwrite`` low and the APB side out of reset, which is when the register
   loads read data.
-* Each new flip-flop takes the clock leaf and scan enable of its bit 9
-  neighbour, and enters the scan chain just ahead of it, so the chain stays on
-  one branch of the tree and gains one flip-flop.
+* Each new flip-flop takes the clock leaf and scan enable of its neighbour
+  (``tag_sticky``, ``status_held[9]`` and ``snapshot[9]``), and enters the scan
+  chain just ahead of it, so the link stays on one branch of the tree. The two
+  new ``clk`` flip-flops join one chain and the ``pclk`` one joins the ``pclk``
+  chain, whose output then returns the shifted data uninverted, since every
+  link runs from QN to SI. doc/integration.rst gives both revisions' chains.
 * Only the new cells are legalised, every start cell is locked, and only the
   nets whose pins changed are rerouted. The ECO rounds of 1.1 then repair
   timing on the extraction, and the fill and final stages of 1.1 follow. The
