@@ -50,7 +50,7 @@ rev2-synth: $(REV2_SYNTH)/1_synth.v
 # the three new flip-flops hang on existing leaves.
 define rev2_stage
 	mkdir -p $(REV2_FLOW)/logs $(REV2_FLOW)/reports
-	BUILD_DIR=$(abspath $(REV2_FLOW)) STAGE_IN=$(abspath $(2)) STAGE_OUT=$(abspath $(3)) NUM_CORES=$(4) \
+	$(5) BUILD_DIR=$(abspath $(REV2_FLOW)) STAGE_IN=$(abspath $(2)) STAGE_OUT=$(abspath $(3)) NUM_CORES=$(4) \
 	  $(OPENROAD) -no_init -exit -threads $(4) -log $(REV2_FLOW)/logs/$(1).log flow/$(1).tcl
 endef
 
@@ -74,7 +74,7 @@ $(REV2_FLOW)/5_5_fill.spef: $(REV2_FLOW)/5_5_fill.odb flow/extract.tcl $(STAGE_C
 
 $(REV2_FLOW)/6_final.odb: $(REV2_FLOW)/5_5_fill.odb $(REV2_FLOW)/5_5_fill.spef flow/final.tcl $(SDC_FILE) \
     $(STAGE_CORNERS)
-	FINAL_SPEF=$(abspath $(REV2_FLOW))/5_5_fill.spef $(call rev2_stage,final,$<,$@,$(NUM_CORES))
+	$(call rev2_stage,final,$<,$@,$(NUM_CORES),FINAL_SPEF=$(abspath $(REV2_FLOW))/5_5_fill.spef)
 
 # The GDS, views, hand-off and checks of revision 2 are the 1.1 targets in a make of the revision's folder, which
 # takes its final database as given.
