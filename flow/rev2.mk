@@ -124,7 +124,7 @@ REV2_SIGNOFF_OUT := build/signoff/tadley_pfs_rev2
 
 .PHONY: signoff-rev2
 signoff-rev2:
-	$(MAKE) rev2-handoff
+	$(MAKE) rev2-sources rev2-synth rev2-handoff
 	$(REV2_MAKE) worst-paths
 	@failed=0; rm -f $(REV2_FLOW)/logs/signoff.rc; \
 	( $(SIGNOFF) run signoff/tadley_pfs_rev2.toml --record -j $(SIGNOFF_CORES) --out $(REV2_SIGNOFF_OUT) \
