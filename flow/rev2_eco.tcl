@@ -227,8 +227,67 @@ eco_check_pin_access "REV2 ECO" $snapshot
 set touched [eco_touched_nets $snapshot $pin_counts]
 eco_destroy_wires $touched
 puts "REV2 ECO nets rerouted [llength $touched]: [lsort [lmap net $touched {$net getName}]]"
+
+# HELD WIRING
+# global_route -end_incremental deletes the wiring of every net, so the detailed router then routed the whole
+# block again from its guides, and 25,735 nets came out changed for 55 touched (r32). Every other signal net is
+# therefore held through the incremental route and the detailed route: its wiring is copied as special wiring,
+# which both routers take as fixed, and the net is marked special, which they leave alone. The copies go after the
+# route, and every held net must still have its own wiring.
+proc hold_wiring {touched} {
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [lsearch -exact $touched $net] >= 0} {
+      continue
+    }
+    set copy [odb::dbSWire_create $net ROUTED]
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set box [$shape getBox]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set via_box [$via getBBox]
+          odb::dbSBox_create $copy $via [expr {[$box xMin] - [$via_box xMin]}] \
+            [expr {[$box yMin] - [$via_box yMin]}] NONE
+        } else {
+          odb::dbSBox_create $copy [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    $net setSpecial
+    lappend held $net
+  }
+  return $held
+}
+
+proc release_wiring {held} {
+  foreach net $held {
+    foreach copy [$net getSWires] {
+      odb::dbSWire_destroy $copy
+    }
+    $net clearSpecial
+    if {[$net getWire] eq "NULL"} {
+      error "REV2 ECO FAIL held net [$net getName] lost its wiring"
+    }
+  }
+}
+
+set held [hold_wiring $touched]
+puts "REV2 ECO held the wiring of [llength $held] nets for the route"
 global_route -end_incremental
+
+
 eco_route "REV2 ECO" $reports/r2_1_patch_drc.rpt
+release_wiring $held
 
 report_design_area
 write_db $::env(STAGE_OUT)
