@@ -334,3 +334,22 @@ Seen in the review and in the bench, and left as they are in both revisions:
 * The bench shows ``CLEAR`` and a loss in one cycle by writing RESTART with
   ``CLEAR``, and takes the two as acting in the same core cycle, which holds in
   simulation but is not tied in the specification.
+
+Review of run r32
+-----------------
+
+The first build of revision 2 on a rebuilt 1.1 (``runs/r32_rev2_eco.rst``)
+passed every check but the goal of rerouted nets.
+
+=====  ==================================================  ========  ==================================================  ===============================
+#      failing case                                        severity  fix                                                 covered by
+=====  ==================================================  ========  ==================================================  ===============================
+F20    r32: the revision-2 ECO changed the wiring of       high      revision 2 holds the wiring of every untouched net  run r33, sign-off ``goals``
+       25,735 nets for 55 touched, since ``global_route              through both routes, copied as special wiring and   (``nets_rerouted``) and
+       -end_incremental`` deletes the wiring of every net            marked special, and fails if a held net lost its    ``routing``
+       (51,928 wired nets before it, 0 after) and the                wiring (``1d42ef2``); 1.1's stage is frozen and
+       detailed router then routes the whole block again             left as it is
+       from its guides; 1.1's ECO stage does the same
+       (17,773 markers at its router's first iteration in
+       the rebuilt 1.1 of r32)
+=====  ==================================================  ========  ==================================================  ===============================

@@ -182,6 +182,23 @@ chains                     clock     length  ``scan_out``
 The lengths and polarities are those of ``make check-scan-shift`` on the final
 netlist (runs r15 and r17).
 
+Revision 2 adds three flip-flops to the chains, each just ahead of its
+neighbour (doc/plan.rst, Revision 2). Chain 3 takes the two ``clk`` ones and
+chain 15 the ``pclk`` one, so a test program made for 1.1 does not fit
+revision 2:
+
+=========================  ========  ======  ======================
+revision 2 chains          clock     length  ``scan_out``
+=========================  ========  ======  ======================
+0, 5, 10                   ``clk``   545     inverted
+1, 2, 4, 6 to 9, 11 to 14  ``clk``   546     as shifted in
+3                          ``clk``   548     as shifted in
+15                         ``pclk``  242     as shifted in
+=========================  ========  ======  ======================
+
+These are from ``make check-scan-shift`` on revision 2's final netlist (runs
+r32 and r33), 8,431 flip-flops in all.
+
 Bank layout
 -----------
 
@@ -225,7 +242,10 @@ Hand-off package
 
 ``make handoff`` writes the package into ``build/flow/handoff/`` from the final
 database ``6_final.odb`` and the files the final stage writes beside it, and
-lists their checksums in ``SHA256SUMS``. An entry marked as an estimate rests on
+lists their checksums in ``SHA256SUMS``. It writes revision 2's package, with
+the same files, into ``build/rev2/flow/handoff/``. Revision 2's LEF must equal
+1.1's, since its pins, outline and routed layers are those of 1.1, so a chip
+can take either revision in the same place. An entry marked as an estimate rests on
 the typical-only SRAM Liberty or on the bank abstract.
 
 ===========================  ==========  ====================================  ====================================  ==========

@@ -36,3 +36,6 @@ r28_bank_clock_gates,signoff_pass,27.1,0.0,1.07,0,0,,53051
 r29_release_attempt,eco_stopped,31.9,0.0,-2.8,0,0,,54675
 r30_release_1_1,signoff_pass,33.9,0.0,2.24,0,0,20394,54689
 r31_second_route_1_1,signoff_pass,36.2,0.0,0.71,,0,,54683
+r32_rebuild_1_1,signoff_pass,33.9,0.0,2.24,0,0,20394,54689
+r32_rev2_eco,signoff_fail_goal,35.4,0.0,0.46,,0,20394,54713
+r33_rev2_held_route,signoff_fail_goal,31.7,0.0,1.20,,0,20394,54713
