@@ -48,25 +48,42 @@ nets rerouted          -           25,735        202
 setup at SS            +33.9 ps    +35.4 ps      +31.7 ps
 hold at FF             +2.2 ps     +0.5 ps       +1.2 ps
 power, workload        52.40 mW    52.40 mW      52.41 mW
-power, locked traffic  75.32 mW    75.32 mW      not run
+power, locked traffic  75.32 mW    75.32 mW      75.33 mW
 IR drop, workload      0.69%       0.69%         0.69%
-IR drop, locked        1.26%       1.26%         not run
+IR drop, locked        1.26%       1.26%         1.26%
 tree at SS             287.2 to    287.9 to      287.2 to
                        346.5 ps    348.0 ps      347.1 ps
 =====================  ==========  ============  ============
 
-The own checks that had ended when this record was written passed: scan shift
-(16 chains, 8,431 flip-flops, chain 3 548 and chain 15 242 long), four-state
-reset with the revision-2 RTL and reset bench, clock tree, Liberty views and
-LEF against GDS, and the revision's LEF equals 1.1's. The abutment check and
-the IR drop in locked traffic were still running, so for r33 they are not
-reported here (both passed in r32 on the same patch with the other route).
+Every own check passed: scan shift (16 chains, 8,431 flip-flops, chain 3 548
+and chain 15 242 long), four-state reset with the revision-2 RTL and reset
+bench, clock tree, Liberty views, LEF against GDS and abutment, and the
+revision's LEF equals 1.1's. The IR drop in locked traffic passed with 1.26%
+(8.85 mV) at 75.33 mW. ``make signoff-rev2`` ended with ``signoff rev2: 1
+failed``, the sign-off run with its goal.
 
 The 202 nets are the 55 touched ones, the 24 new ones among them, and 147
 held nets whose wiring differs between the start and final DEF of the
 ``frozen`` check (for example ``_00124_``, the clock trunk ``clk_east`` and
-the clock buffer net ``_44365_``), far from the new cells. The release step
-checks that every held net still has wiring, not that it is the same wiring,
-so this was not seen in the stage. The next attempt removes the held nets'
-guides before the detailed route, so that the router has nothing of theirs to
-route, and compares their wiring before and after in the stage.
+the clock buffer net ``_44365_``), far from the new cells.
+
+Third attempt (r34)
+-------------------
+
+A trial of the same stage with the held nets' guides removed after the
+incremental global route (977 guides left for the router in place of
+506,194), and the route stopped after its fifth iteration, in a third clone.
+Every held net kept its wiring (``REV2 ECO held nets with other wiring after
+the route: 0``), but the router could not clear 256 markers beside the fixed
+copies, and ``signoff run --only frozen,routing`` on its final database read::
+
+    PASS  frozen       7 of 7 items passed, 98 s
+    FAIL  routing      4 of 6 items passed, 347 s
+            fail shorts: 10 shorts: _02112_ to _09895_ on M2 at 33.514 22.059 um, _41889_ to eco_lost_value_y on M2 at 35.325 28.737 um, ...
+
+with ``nets_rerouted`` 101 and 14 router markers. The shorts are real, so that
+stage was not kept: the committed stage is r33's (``1d42ef2``). Three attempts
+have now missed the goal, which stays in ``signoff/pending`` at r33's 202,
+the best figure with a clean route. The cause is the detailed router's
+handling of an already routed block: it reroutes what has guides and does not
+leave room around wiring that it may not move.

@@ -95,18 +95,18 @@ r30's), not from a release run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off verdict of revision 2 | `SIGNOFF PASS` | `SIGNOFF OPEN`: 27 checks passed and 7 of 8 goals; `nets_rerouted` failed (pending) | r33 |
-| own checks on revision 2 | scan shift, four-state reset, clock tree, Liberty, LEF against GDS, abutment | all passed (scan shift: 16 chains, 8,431 flip-flops, 242 to 548 long; four-state reset with the revision-2 reset bench); the abutment check and the locked-traffic IR run of r33 had not ended when this README was written, and passed in r32 on the same patch | r33 |
+| sign-off verdict of revision 2 | `SIGNOFF PASS` | `SIGNOFF FAIL` on one goal: 27 checks passed, goals 7 of 8, `nets_rerouted` failed; that goal now stands in `signoff/pending`, which makes the verdict `SIGNOFF OPEN` | r33 |
+| own checks on revision 2 | scan shift, four-state reset, clock tree, Liberty, LEF against GDS, abutment | all passed (scan shift: 16 chains, 8,431 flip-flops, 242 to 548 long; four-state reset with the revision-2 reset bench; clock tree; Liberty; LEF against GDS; abutment) | r33 |
 | `[frozen]` against 1.1's final database | ports, pins, pin order, outline, placement and clock tree kept, the 3 new flip-flops excepted | passed, 7 of 7 items | r33 |
 | cells added (goal) | at most 40 | 24 (5 for LOCK_LOST, 4 and 6 for bit 10 of `status_held` and `snapshot`, 9 for the ID and `STATUS` reads) | r33 |
 | cells moved (goal) | 0 | 0; none removed or resized | r33 |
-| nets rerouted (goal) | at most 100 | 202 (pending: 147 untouched nets still changed) (r32, before the wiring was held: 25,735) | r33; r32 |
+| nets rerouted (goal) | at most 100 | 202 (pending: 147 untouched nets still changed); r32 before the wiring was held 25,735; r34 without the held nets' guides 101 but 14 shorts, not kept | r33; r32; r34 |
 | setup slack at SS (goal) | at least +20 ps | +31.7 ps (`smp_in_valid` into the word counter, as in 1.1) | r33 |
 | hold slack at FF | at least 0 | +1.2 ps | r33 |
 | power on the workload (goal) | at most 70.0 mW | 52.41 mW | r33 |
-| power in locked traffic (4,500 to 9,200 ns) | recorded | 75.32 mW (r32) | r33 |
+| power in locked traffic (4,500 to 9,200 ns) | recorded | 75.33 mW | r33 |
 | static IR drop, whole workload | 2% per rail | 0.69% (4.8 mV) | r33 |
-| static IR drop at the SRAM power of the limit (locked traffic, every bank over 4 mW) | 2% per rail | 0.69% (4.8 mV)_LOCKED | r33 |
+| static IR drop at the SRAM power of the limit (locked traffic, every bank over 4 mW) | 2% per rail | 1.26% (8.85 mV); each bank 5.54 to 5.60 mW in r32 | r33 |
 | clock insertion and skew at SS, extracted | 280 to 350 ps, 80 ps | 287.2 to 347.1 ps, 59.9 ps; bank pins 291.1 to 331.9 ps | r33 |
 | hand-off LEF | equal to 1.1's | equal (`cmp`) | r33 |
 | bench on the patched copy | at most 12 runs, LOCK_LOST tested | 12 runs pass; coverage 98.4% of lines, 97.1% of branches; mutants 30 of 30 and 20 of 20 | CI, r33 |
@@ -168,9 +168,10 @@ Open (each sign-off item in `signoff/pending` with its figure):
 - Release 1.2: the clean-checkout `make signoff` and `make handoff` of the
   final commit, which builds 1.1 and revision 2 and signs off both, has not
   run.
-- Revision 2's goal of rerouted nets: 202 against at most 100 (r33), since
-  147 nets that the ECO holds still come out with other wiring; attempt 2 of
-  3.
+- Revision 2's goal of rerouted nets: 202 against at most 100 (r33, the best
+  clean route), since 147 nets that the ECO holds still come out with other
+  wiring. Three attempts missed it (r32 25,735; r33 202; r34 101 with 14 M2
+  shorts, not kept).
 - The bank clock pins sit at 291.6 to 332.5 ps (r30) rather than about 285 ps.
 - One nominal SPEF serves SS, TT and FF, since the kit has one RC model.
 
