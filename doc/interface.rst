@@ -37,7 +37,9 @@ port                         dir   bits   edge   function
 ``apb_pwrite``               in    1      west   APB write
 ``apb_pwdata``               in    32     west   APB write data
 ``apb_prdata``               out   32     west   APB read data
-``apb_pready``               out   1      west   0 during APB reset, else 1
+``apb_pready``               out   1      west   0 from the third (or fourth) ``pclk`` edge after
+                                                 ``presetn`` falls to the fifth (or sixth) after it
+                                                 rises, else 1
 ``apb_pslverr``              out   1      west   1 for an access to an unmapped address
 ``smp_out_valid``            out   1      east   an aligned word is present
 ``smp_out_data``             out   512    east   lane 0 holds the pilot, layout as input
@@ -58,8 +60,9 @@ port                         dir   bits   edge   function
 ===========================  ====  =====  =====  ===========================================
 
 The first copy of a column ties its ``casc_sum_in_*`` low and the head ties its
-``casc_dec_in_*`` low. Both ignore those inputs in any case. Bus fields other
-than valid are 0 when valid is 0.
+``casc_dec_in_*`` low. Both ignore those inputs in any case. On the cascade
+buses, fields other than valid are 0 when valid is 0. ``smp_out_data`` and
+``smp_out_frame`` are undefined while ``smp_out_valid`` is low.
 
 Resampler control
 ~~~~~~~~~~~~~~~~~
@@ -85,7 +88,8 @@ Registers
 
 APB3, 32-bit, zero wait states. Reads of unmapped addresses return 0 with
 ``apb_pslverr`` high, and writes to them are ignored with ``apb_pslverr`` high.
-Writes to read-only registers are ignored without an error.
+Writes to read-only registers are ignored without an error. Bits outside the
+fields read 0 and are ignored when written.
 
 =======  ================  ======  ========================  =================================================
 offset   name              access  reset                     fields
@@ -108,18 +112,25 @@ offset   name              access  reset                     fields
                                                              request); 8 OCCUPANCY_ERROR; 9 TAG_ERROR;
                                                              10 LOCK_LOST (revision 2, reads 0 in
                                                              revision 1); 8 to 10 sticky until CLEAR
-0x024    PAIR              RO      0                         4:0 h0; 13:8 k0 (the locked pair)
+0x024    PAIR              RO      0                         4:0 h0; 13:8 k0; the pair of the last lock,
+                                                             phase update or slip applied (a slip's from its
+                                                             apply cycle), kept through sweep starts and
+                                                             unlocks
 0x028    PHASE             RO      0                         15:0 ``rsm_phase``
-0x02C    PEAK              RO      0                         31:0 bits 35:4 of the last sweep's peak (head)
-0x030    COUNTS            RO      0                         15:0 slips; 31:16 sweep starts (both wrap)
+0x02C    PEAK              RO      0                         31:0 bits 35:4 of the peak of the last sweep
+                                                             that this copy ended as head
+0x030    COUNTS            RO      0                         15:0 slips applied; 31:16 sweep starts and
+                                                             unlocks applied (both wrap)
 0x034    ACTIVE            RO      0                         11:0 active dwell; 22:16 active depth;
-                                                             29:24 active slip latency
+                                                             29:24 active slip latency; 0 until the first
+                                                             sweep start after a core reset
 =======  ================  ======  ========================  =================================================
 
 CHAIN and LOOP and THRESHOLD act as soon as the core captures them. DWELL, DEPTH
 and SLIP_LATENCY act at the next sweep start, and ACTIVE shows the values in
 use. Outside the resets, read-only registers show a snapshot of the core that is
-at most 200 ns old.
+at most 200 ns old. While the core is in reset, those other than ID show the
+last snapshot taken before the reset or 0.
 
 LOCK_LOST is there for firmware that polls STATUS. LOCKED shows the state at the
 time of the snapshot, so a loss of lock followed by a relock between two reads
@@ -151,6 +162,10 @@ resync request set in the cycle a sweep start          the request stays set, so
 arrives                                                one more sweep
 head resync and a loop decision due in one cycle       the sweep start is issued and the update is
                                                        dropped
+head resync one cycle before a loop or sweep-end       revision 2 drops the decision; revision 1
+decision                                               issues it after the sweep start
+decision applied in a copy after its core reset and    revision 2 takes no lock, phase update or
+before its first sweep start                           slip and relays it; revision 1 tracks on it
 CLEAR and a new error in one cycle                     the error stays set
 CLEAR and a loss of lock in one cycle (revision 2)     LOCK_LOST stays set
 loss and relock between two STATUS reads (revision 2)  a read that starts 200 ns or more after the
@@ -161,9 +176,10 @@ APB read of a status register while the snapshot       the read returns the old 
 changes                                                snapshot, never a mix
 RESTART written on a copy that is not the head         its request travels south and the head
                                                        starts a sweep
-``rst_n`` alone                                        core outputs low; APB registers and reads
-                                                       unaffected; after release the core reloads
-                                                       the configuration and raises resync
+``rst_n`` alone                                        core outputs low; APB registers keep their
+                                                       values and accesses complete; after release
+                                                       the core reloads the configuration and raises
+                                                       resync
 ``rst_n`` alone with LOCK_LOST set (revision 2)        the core clears LOCK_LOST with the rest of
                                                        its state; until release STATUS can still
                                                        show the last snapshot taken before the
@@ -171,7 +187,10 @@ RESTART written on a copy that is not the head         its request travels south
                                                        release
 ``presetn`` alone                                      ``apb_pready`` low until release; registers
                                                        return to reset values; the core keeps its
-                                                       configuration and runs on
+                                                       configuration and runs on; in revision 1 a
+                                                       pulse that ends before about the third
+                                                       ``pclk`` edge can load the defaults and
+                                                       fire RESTART and CLEAR
 ``presetn`` alone with LOCK_LOST set (revision 2)      the core keeps LOCK_LOST; STATUS reads 0
                                                        until the first snapshot after release
                                                        and shows the flag within 200 ns of

@@ -306,16 +306,26 @@ from a register, so it adds exactly 2 cycles. The first copy ignores its north
 inputs and starts the sum from its own partial.
 
 * A tag mismatch is an incoming valid that differs from the copy's own readout
-  valid, or equal valids with a different lane or offset.
+  valid, or equal valids with a different lane or offset. In a cycle whose tags
+  mismatch, the copy still sends its own readout's valid and tag, and with a
+  valid readout the incoming energy plus its own.
 * The copy's resync request is set by its own core reset, once the configuration
   has been reloaded, by a tag mismatch, or by a write of CONTROL.RESTART. It is
-  cleared when a sweep start or unlock enters the copy's arrival register,
-  unless it is set again in that same cycle. ``casc_sum_out_resync`` is the OR of the registered input and the
-  own request.
+  cleared at the end of the cycle in which a sweep start or unlock is in the
+  copy's arrival register, unless it is set again in that cycle.
+  ``casc_sum_out_resync`` is the OR of the registered input and the own request.
 * The head starts a sweep when its own ``casc_sum_out_resync`` register is high,
-  except for 4N + 8 cycles after it issued a sweep start or an unlock, while
-  cleared requests drain from the column. The head's own decisions and the peak
-  search ignore readouts of dwells that began before its latest sweep start.
+  except in the 4N + 8 cycles after a sweep start or unlock was in its arrival
+  register, while cleared requests drain from the column. With one there in
+  cycle a, the next resync sweep start is there in cycle a + 4N + 9 at the
+  earliest. The head's own decisions and the peak search ignore readouts of
+  dwells that began before its latest sweep start.
+* A decision that the head issues counts as outstanding from the next cycle. In
+  revision 2 the head also takes no loop or sweep-end decision in the cycle in
+  which it issues one, so a resync sweep start issued one cycle before such a
+  decision drops it. Revision 1 issues that decision in the next cycle, and the
+  column then tracks or locks on a pair that the sweep start's new word count no
+  longer matches.
 
 Up bus (north), ``casc_dec_*``: valid, kind (2 bits), pair (11 bits: k in 10:5,
 h in 4:0), phase (16 bits) and direction. Kinds are 0 sweep start, 1 lock (also
@@ -377,11 +387,12 @@ Configuration and status crossing
 ---------------------------------
 
 ``pfs_apb_registers`` holds the configuration in the ``pclk`` domain. Every write
-flips a toggle, and the core captures the whole held configuration two
-synchronizer stages after it sees the toggle change. Writes are at least two
-``pclk`` cycles apart, so the held data is stable when it is captured.
-CONTROL.RESTART and CONTROL.CLEAR flip toggles of their own, and the core acts on
-each change once.
+of a RW register flips the configuration toggle, and the core captures the whole
+held configuration on the third ``clk`` edge after the ``pclk`` edge that
+completes the write (the fourth when a synchronizer resolves late). Writes are at
+least two ``pclk`` cycles apart, so the held data is stable when it is captured.
+A write of CONTROL flips only the toggles of the bits written as 1, and RESTART
+and CLEAR act one ``clk`` edge after that capture edge.
 
 Status crosses back the same way. The core loads a held status word and flips a
 toggle, the APB side captures it after synchronizing the toggle, and returns an
@@ -404,12 +415,35 @@ Clocks, resets and modes
   alone, which reset low, and the banks have no reset.
 * A core reset alone keeps the APB registers. After release the core loads the
   whole held configuration once, applies position and length, and raises its
-  resync request.
+  resync request. It loads the set on the fifth ``clk`` edge after ``rst_n``
+  rises and raises the request on the sixth.
+* In revision 2, until a copy has applied a sweep start or an unlock after its
+  core reset, it takes no lock, phase update or slip. It does not track, pulse
+  ``rsm_*`` or count them, and PAIR, PHASE and COUNTS keep their reset values,
+  but it relays every decision as usual. Its word count restarted at the reset,
+  so the column's pair does not hold in it. The active depth, 0 from the reset
+  and 4 to 120 after the first sweep start, marks the state. Revision 1 takes a
+  decision that reaches it after the reload and before the resync sweep start,
+  tracks on it and can send stale words.
 * An APB reset alone returns the registers to their defaults and keeps the core
   on the configuration it holds. The core ignores toggle changes from the
   assertion of ``presetn`` (seen through its own synchronizer) until the APB side
-  reports that it is out of reset, and then takes the toggles' current values as
-  seen. ``apb_pready`` stays low until the APB reset is released.
+  reports that it is out of reset (``apb_alive``), and then takes the toggles'
+  current values as seen. ``apb_pready`` stays low until the APB reset is
+  released.
+* In revision 2 the toggles return to 0 one ``pclk`` cycle after ``apb_alive``
+  falls, so the core sees the APB side down about 10 ns before any toggle
+  changes, however short the pulse on ``presetn`` and however the synchronizers
+  resolve. ``prst`` is high for at least two ``pclk`` edges, so the toggles
+  always clear. In revision 1 ``apb_alive`` and the toggles change on the same
+  edge. After a pulse too short for the core's own ``presetn`` synchronizer, a
+  toggle change that arrives one ``clk`` cycle before ``apb_alive`` falls in the
+  core loads the default configuration and fires RESTART and CLEAR.
+* The status handshake has no such race. An APB reset holds the acknowledge at 0
+  for at least two ``pclk`` edges. The core answers with at most one status
+  load, a few nanoseconds after the first of them, and the APB side takes no
+  snapshot before the third, so the first snapshot after the reset comes from a
+  stable status word.
 * While the core is in reset, ``smp_in_*`` and ``casc_*`` inputs are ignored and
   ``smp_out_valid``, the ``casc_*`` valids, ``casc_sum_out_resync`` and the
   ``rsm_*`` outputs are low.
