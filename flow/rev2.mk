@@ -22,11 +22,23 @@ $(REV2_SRC)/design.json: $(REV2_BASE_FILES) $(REV2_PATCHES)
 .PHONY: rev2-sources test-rev2
 rev2-sources: $(REV2_SRC)/design.json
 
-# The revision's model tests, and its lock, design and bench checks on the patched copy, for CI.
-test-rev2: rev2-sources
+# The revision's model tests, its lock, design and bench checks on the patched copy, and the crossing bench, for
+# CI.
+test-rev2: rev2-sources test-rev2-crossing
 	$(PYTHON) -m pytest -q $(REV2_SRC)/model/test_model.py
 	$(SIGNOFF) run signoff/tadley_pfs_rev2.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out build/signoff/rev2_function
+
+# The APB reset race needs one synchronizer a clk cycle late, which the sign-off bench cannot do without reaching
+# into dut: the crossing bench joins the APB registers and the core's crossing as the top does, with apb_alive
+# delayed. 1.1 must fail it and revision 2 must pass it.
+.PHONY: test-rev2-crossing
+test-rev2-crossing: rev2-sources
+	mkdir -p $(REV2)/crossing
+	if CROSSING_BUILD=$(abspath $(REV2))/crossing/rev1 bash tests/crossing/run.sh rtl > $(REV2)/crossing/rev1.log; then \
+	  echo "the crossing bench passed 1.1, which has the APB reset race"; exit 1; fi
+	grep '^CROSSING FAIL' $(REV2)/crossing/rev1.log
+	CROSSING_BUILD=$(abspath $(REV2))/crossing/rev2 bash tests/crossing/run.sh $(REV2_SRC)/rtl
 
 # REVISION 2 SYNTHESIS
 # The patched RTL is synthesised by the flow's own script. The netlist serves the equivalence check alone: the

@@ -8,7 +8,7 @@ source $::env(FLOW_DIR)/eco_route.tcl
 # REVISION 2 AS A FUNCTIONAL ECO
 # The patch is the RTL change of eco/rev2/rtl.patch in cells, on release 1.1's final database. Every cell and net
 # is found by query from register and port names, which synthesis and the flow keep. Every register is a scan
-# flip-flop with QN alone, so each register's QN net carries its value inverted.
+# flip-flop with QN alone, so each register's QN net carries its value inverted. LOCK_LOST and the ID are:
 #   lock_lost       <= !rst & (locked & apply_start | lock_lost & !clear)
 #   status_held[10] <= !rst & (status captured ? lock_lost : status_held[10])
 #   snapshot[10]    <= !prst & (snapshot taken ? status_held[10] : snapshot[10])
@@ -189,6 +189,119 @@ set read_10 [add_cell AO31x2_ASAP7_75t_$apb_vt eco_read_data_10 $read_data(10) [
 foreach bit {0 1 10} {
   [$read_data($bit) findITerm D] connect [output_net [set read_$bit]]
 }
+
+# HEAD TAKES IN AN ISSUE CYCLE
+# A decision counts as outstanding only from the cycle after its issue, so the loop and sweep takes are also
+# blocked while one is issued. issue is result_valid, or a resync start: head, casc_sum_out_resync and a window of 0.
+# loop_valid[4] and sweep_delay[1] feed the takes alone, so their outputs are gated on the way to every load but
+# the scan chain.
+proc move_loads {from to skip} {
+  foreach iterm [$from getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || $inst eq $skip || [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {INV*} [[$inst getMaster] getName]]} {
+      error "REV2 ECO FAIL [$from getName] feeds [$inst getName], a buffer, which the gate would put in the scan path"
+    }
+    $iterm disconnect
+    $iterm connect $to
+  }
+}
+
+set result_valid [register {u_peak_timing.result_valid$_SDFF_PP0_}]
+set head_register [register {head$_SDFFE_PP1P_}]
+set sum_resync [register {casc_sum_out_resync$_SDFF_PP0_}]
+foreach bit {0 1 2 3 4 5} {
+  set window($bit) [register "u_peak_timing.window\\\[$bit\\\]\$_SDFFE_PP0P_"]
+}
+set window_low [add_cell NAND3x1_ASAP7_75t_$core_vt eco_window_low $window(0) [list \
+  A [pin_net $window(0) QN] B [pin_net $window(1) QN] C [pin_net $window(2) QN] Y new]]
+set window_high [add_cell NAND3x1_ASAP7_75t_$core_vt eco_window_high $window(3) [list \
+  A [pin_net $window(3) QN] B [pin_net $window(4) QN] C [pin_net $window(5) QN] Y new]]
+set no_resync [add_cell OR4x1_ASAP7_75t_$core_vt eco_no_resync $result_valid [list \
+  A [output_net $window_low] B [output_net $window_high] C [pin_net $head_register QN] \
+  D [pin_net $sum_resync QN] Y new]]
+set issue [add_cell NAND2x1_ASAP7_75t_$core_vt eco_issue $result_valid [list \
+  A [output_net $no_resync] B [pin_net $result_valid QN] Y new]]
+foreach {label name} {loop {u_peak_timing.loop_valid\[4\]$_SDFF_PP0_} sweep {u_peak_timing.sweep_delay\[1\]$_SDFF_PP0_}} {
+  set source [register $name]
+  set ready [pin_net $source QN]
+  set gate [add_cell OR2x2_ASAP7_75t_$core_vt eco_${label}_take $source [list \
+    A $ready B [output_net $issue] Y new]]
+  move_loads $ready [output_net $gate] $gate
+}
+
+# TOGGLES ON AN APB RESET
+# The toggles keep their values on the first prst edge, on which apb_alive falls, and clear on the next, so that
+# the core sees the APB side down a pclk cycle before any toggle changes. apb_alive is the apb_pready register.
+#   toggle <= D | prst & apb_alive & toggle
+set alive [register {apb_pready$_DFF_P_}]
+foreach toggle {config_toggle restart_toggle clear_toggle} {
+  set source [register "$toggle\$_SDFFE_PP0P_"]
+  set hold [add_cell NOR3x1_ASAP7_75t_$apb_vt eco_${toggle}_hold $source [list \
+    A [pin_net $apb_reset QN] B [pin_net $alive QN] C [pin_net $source QN] Y new]]
+  set next [add_cell OR2x2_ASAP7_75t_$apb_vt eco_${toggle}_next $source [list \
+    A [take_d $source] B [output_net $hold] Y new]]
+  [$source findITerm D] connect [output_net $next]
+}
+
+# NO LOCK, UPDATE OR SLIP BEFORE THE FIRST START
+# started is active_depth != 0. Every register that a lock, phase update or slip changes takes D & started:
+# smp_out_locked, the resampler outputs, the pair and slip count of the status image, and the input stage's
+# lock_armed and slip_armed. rsm_phase_valid takes D & (started | apply_start), with apply_start as D ^ Q of
+# sweep_count[0] (status_live[144]), which toggles on it. Each group of registers has its own driver of started.
+foreach bit {0 1 2 3 4 5 6} {
+  set depth($bit) [register "active_depth\\\[$bit\\\]\$_SDFFE_PP0P_"]
+}
+set depth_low [add_cell NAND3x1_ASAP7_75t_$core_vt eco_depth_low $depth(0) [list \
+  A [pin_net $depth(0) QN] B [pin_net $depth(1) QN] C [pin_net $depth(2) QN] Y new]]
+set depth_middle [add_cell NAND2x1_ASAP7_75t_$core_vt eco_depth_middle $depth(3) [list \
+  A [pin_net $depth(3) QN] B [pin_net $depth(4) QN] Y new]]
+set depth_high [add_cell NAND2x1_ASAP7_75t_$core_vt eco_depth_high $depth(5) [list \
+  A [pin_net $depth(5) QN] B [pin_net $depth(6) QN] Y new]]
+
+set groups [dict create]
+dict set groups resampler [list $locked [register {rsm_slip_req$_SDFF_PP0_}] [register {rsm_slip_dir$_SDFF_PP0_}]]
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  dict lappend groups resampler [register "rsm_phase\\\[$bit\\\]\$_SDFFE_PP0P_"]
+}
+foreach bit {32 33 34 35 36 40 41 42 43 44 45} {
+  dict lappend groups pair [register "status_live\\\[$bit\\\]\$_SDFFE_PP0P_"]
+}
+foreach bit {128 129 130 131 132 133 134 135 136 137 138 139 140 141 142 143} {
+  dict lappend groups slips [register "status_live\\\[$bit\\\]\$_SDFFE_PP0P_"]
+}
+dict set groups input [list [register {u_input_stage.lock_armed$_SDFF_PP0_}] \
+  [register {u_input_stage.slip_armed$_SDFF_PP0_}]]
+
+# The driver of a group sits at the middle of its registers.
+dict for {group registers} $groups {
+  set driver [add_cell OR3x2_ASAP7_75t_$core_vt eco_started_$group [lindex $registers 0] [list \
+    A [output_net $depth_low] B [output_net $depth_middle] C [output_net $depth_high] Y new]]
+  set x 0
+  set y 0
+  foreach inst $registers {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  $driver setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+  set started($group) [output_net $driver]
+  foreach inst $registers {
+    set gate [add_cell AND2x2_ASAP7_75t_$core_vt "eco_started_d_[string map {\\ {} [ _ ] {} . _ $ _} [$inst getName]]" \
+      $inst [list A [take_d $inst] B $started($group) Y new]]
+    [$inst findITerm D] connect [output_net $gate]
+  }
+}
+
+set sweep_count_0 [register {status_live\[144\]$_SDFFE_PP0P_}]
+set apply_start [add_cell XNOR2x1_ASAP7_75t_$core_vt eco_apply_start $sweep_count_0 [list \
+  A [pin_net $sweep_count_0 D] B [pin_net $sweep_count_0 QN] Y new]]
+set phase_valid [register {rsm_phase_valid$_SDFF_PP0_}]
+set phase_valid_next [add_cell OA21x2_ASAP7_75t_$core_vt eco_phase_valid_next $phase_valid [list \
+  A1 $started(resampler) A2 [output_net $apply_start] B [take_d $phase_valid] Y new]]
+[$phase_valid findITerm D] connect [output_net $phase_valid_next]
 
 # CHECK OF THE PATCH
 # Every pin of every new cell is connected, and every new output net has a load.

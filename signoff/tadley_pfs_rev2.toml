@@ -40,12 +40,14 @@ max = 70.0
 figure = "setup_slack_ns"
 min = 0.020
 
-# Figures of the ECO. It adds 24 cells, and the repair rounds may add buffers on the new paths. It reroutes the 24
-# new nets and about 35 that the patch touches (register outputs, port buffer outputs, the old read data, clock
-# leaves, scan enables and scan links), and the router may rip up neighbours of the new cells to fix spacing.
+# Figures of the ECO, restated for the three mends beside LOCK_LOST and the ID. The patch adds 93 cells (24 for
+# LOCK_LOST and the reads, 6 for the head's takes, 6 for the toggles' APB reset, 57 for the first-start rule), and
+# the repair rounds may add buffers on the new paths. It touches about 200 nets: 93 new ones, and the old nets whose
+# pins change (register outputs and D nets, port buffer outputs, the old read data, clock leaves, scan enables and
+# scan links). The router may rip up about as many neighbours of the new cells to fix spacing.
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 100
 
 [[goal]]
 figure = "cells_moved"
@@ -53,7 +55,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 400
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
