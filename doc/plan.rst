@@ -561,7 +561,23 @@ followed by a relock between two reads. ``LOCK_LOST`` (``STATUS`` bit 10) is set
 in the cycle in which the copy leaves the locked state for any reason but a
 reset, which is an unlock decision or a sweep start that ends tracking. It stays
 set until ``CLEAR`` and follows bits 8 and 9 in every reset and clear case. ID
-reads ``0x50465302``. Nothing else changes (doc/interface.rst).
+reads ``0x50465302``.
+
+Revision 2 also mends three defects of 1.1, each described with its rule above
+(Cascade, Clocks, resets and modes):
+
+* The head takes no loop or sweep-end decision in a cycle in which it issues a
+  decision. A decision counts as outstanding only from the cycle after its
+  issue, so 1.1 let a take through one cycle after a resync sweep start.
+* A copy takes no lock, phase update or slip until it has applied a sweep start
+  or an unlock after its core reset. 1.1 tracked on a decision that reached it
+  between the reload and the resync sweep start, with an elastic buffer of
+  depth 0, and sent stale words.
+* An APB reset clears the toggles one ``pclk`` cycle after ``apb_alive`` falls.
+  In 1.1 both change on one edge, and a short APB reset alone could load the
+  default configuration and fire RESTART and CLEAR.
+
+Nothing else changes (doc/interface.rst).
 
 Release 1.1 is frozen, so revision 2 is an ECO on its final database. The RTL,
 model and test changes are patches in ``eco/rev2``, which ``make rev2-sources``
@@ -573,10 +589,16 @@ In the RTL the flag is one register in ``pfs_core_control``::
   lock_lost <= (locked && apply_start) || (lock_lost && !clear);
 
 and it reaches the APB side as ``status_held[10]`` and ``snapshot[10]``, over
-the same crossing as the other status bits.
+the same crossing as the other status bits. The mends are::
+
+  loop_take, sweep_take  ... && !issue
+  started                = active_depth != 0
+  locked, rsm_*, PAIR, slip count, lock_armed, slip_armed   0 while !started
+  rsm_phase_valid        <= apply_valid && (started || apply_start)
+  toggles on prst        cleared only once apb_alive is 0
 
 The ECO (``flow/rev2_eco.tcl``) finds every cell and net by register and port
-name and adds 24 cells:
+name and adds 93 cells:
 
 ==========================  =====  ==============================================
 function                    cells  built from
@@ -585,6 +607,10 @@ function                    cells  built from
 ``status_held[10]``         4      flip-flop, XOR2, NAND2, OA211
 ``snapshot[10]``            6      flip-flop, XNOR2, NAND2, OA211, two INV
 ID and ``STATUS`` read      9      OR5 (2), NOR2 (2), NAND3, INV, OA21, OR2, AO31
+head takes                  6      NAND3 (2), OR4, NAND2, OR2 (2)
+toggles on an APB reset     6      NOR3 (3), OR2 (3)
+first-start rule            57     NAND3, NAND2 (2), OR3 (4), AND2 (48), XNOR2,
+                                   OA21
 ==========================  =====  ==============================================
 
 * ``apply_start`` is a mux of the cascade's decision slots and has no net of its
@@ -592,6 +618,18 @@ ID and ``STATUS`` read      9      OR5 (2), NOR2 (2), NAND3, INV, OA21, OR2, AO3
   ``locked`` is low, since ``apply_lock`` and ``apply_start`` never meet. The
   flag therefore takes ``locked && !D(locked)``, and the core reset clears it in
   the same cycle anyway.
+* ``issue`` is ``result_valid``, or a resync start: ``head``,
+  ``casc_sum_out_resync`` and a window of 0. ``loop_valid[4]`` and
+  ``sweep_delay[1]`` feed only the takes, so their outputs are gated by
+  ``issue`` on the way to every load but the scan chain.
+* ``started`` needs no new flip-flop. The active depth is 0 from a reset and 4 to
+  120 after the first start. Each register that a lock, update or slip changes
+  takes ``D && started`` from one of four drivers, one per group of registers.
+  ``apply_start`` for ``rsm_phase_valid`` is D XOR Q of ``sweep_count[0]``,
+  which toggles on it.
+* Each toggle takes ``D || prst && apb_alive && toggle``, so it holds on the
+  first ``prst`` edge. ``apb_alive`` is the ``apb_pready`` register, since
+  synthesis merged the two.
 * ``status_held[10]`` and ``snapshot[10]`` copy the logic of their bit 9
   neighbours from the same registers (toggle, acknowledge and reset), so the
   new bit is captured in exactly the cycles in which the rest of the word is.
