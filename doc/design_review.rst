@@ -353,3 +353,58 @@ F20    r32: the revision-2 ECO changed the wiring of       high      revision 2 
        (17,773 markers at its router's first iteration in
        the rebuilt 1.1 of r32)
 =====  ==================================================  ========  ==================================================  ===============================
+
+Defects of 1.1 mended in revision 2
+-----------------------------------
+
+Three defects of 1.1 were reported after its release, each with the input that
+shows it. Each is mended in revision 2's RTL patch and ECO
+(doc/plan.rst, Revision 2), and each has a test that fails on revision 2's RTL
+without its mend and passes with it. Release 1.1 keeps them.
+
+=====  ==================================================  ========  ==================================================  ===============================
+#      failing case                                        severity  fix                                                 covered by
+=====  ==================================================  ========  ==================================================  ===============================
+M1     a head resync sweep start one cycle before a loop   high      ``loop_take`` and ``sweep_take`` are also blocked   bench run ``head`` (8 failures
+       or sweep-end decision: the decision followed the              in a cycle in which a decision is issued            without the mend), model tests
+       sweep start, and the column tracked or locked on a                                                                on both decisions
+       pair that the sweep's new word count no longer
+       matched
+M2     a copy just out of its core reset applied a head    high      no lock, phase update or slip before the first      bench run ``resets`` (22
+       decision that came before its resync sweep start,             sweep start or unlock after the reset; the active   failures without the mend),
+       tracked with an elastic buffer of depth 0 and sent            depth, 0 until then, marks the state                model tests
+       stale words
+M3     a ``presetn`` pulse of 5 to 25 ns alone, with the   high      the toggles clear one ``pclk`` cycle after          ``make test-rev2-crossing``:
+       ``apb_alive`` synchronizer a ``clk`` cycle late:              ``apb_alive`` falls                                 1.1 fails 36 of 160 cases,
+       the core took the default configuration and fired                                                                 revision 2 passes all
+       RESTART and CLEAR
+=====  ==================================================  ========  ==================================================  ===============================
+
+M3 needs one synchronizer to resolve a cycle late, which zero-delay simulation
+never shows and which the sign-off bench can only reach by forcing a signal
+inside the design, which its rules forbid. Its test is therefore a bench of
+its own (``tests/crossing``), which joins ``pfs_apb_registers`` and
+``pfs_config_sync`` as the top does, with ``apb_alive`` delayed by a ``clk``
+flip-flop.
+
+Seen in the tests, and left as they are:
+
+* M1 is tested through RESTART on a column of one at 32 hypotheses. A resync
+  from a tag mismatch or from another copy's core reset, at the head of a longer
+  column, is not tested, nor are 24 and 16 hypotheses.
+* The ``head`` run checks ``casc_dec_out``, ``rsm_phase_valid`` and
+  ``smp_out_locked`` for 12 cycles after each sweep start, and not
+  ``smp_out_valid``.
+* Before its first start a copy still advances its epoch and loads the slip
+  count, pair and direction of a refused slip in ``pfs_input_stage``. Nothing
+  reads them until a start has cleared them.
+* PAIR and the slip count are held at 0 until the first start, which reads the
+  same as not changing them after a reset.
+* M3's margin is one ``pclk`` period. In the crossing bench revision 2 passes
+  with ``apb_alive`` up to 10 ``clk`` cycles late and fails at 11.
+* The order of ``apb_alive`` and the toggles on the first ``prst`` edge rests
+  on the hold timing from the ``pclk`` register to the gated register clock,
+  which sign-off times.
+* The reset comments of both SDC files say that ``presetn`` reaches only its
+  own reset synchronizer. It also reaches ``u_sync_presetn`` in the ``clk``
+  domain, under the port's max-delay. The SDC of 1.1 is frozen.
