@@ -445,8 +445,10 @@ Clocks, resets and modes
   snapshot before the third, so the first snapshot after the reset comes from a
   stable status word.
 * While the core is in reset, ``smp_in_*`` and ``casc_*`` inputs are ignored and
-  ``smp_out_valid``, the ``casc_*`` valids, ``casc_sum_out_resync`` and the
-  ``rsm_*`` outputs are low.
+  ``smp_out_valid``, ``smp_out_locked``, the ``casc_*`` valids,
+  ``casc_sum_out_resync`` and the ``rsm_*`` outputs are low. The core's
+  synchronous reset acts on the third (or fourth) ``clk`` edge after ``rst_n``
+  falls.
 * In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1, both
   clocks run at 100 MHz and every clock gate is open.
 

@@ -81,7 +81,7 @@
      expect_register(ADDR_PAIR, {18'b0, 6'(pair_k), 3'b0, 5'(pair_h)});
      expect_register(ADDR_COUNTS, {16'd3, 16'(65 + plan.len())});
      if (sweeps_applied != 3 || slips_applied != 65 + plan.len())
-@@ -1395,11 +1408,137 @@
+@@ -1395,11 +1408,158 @@
        fail($sformatf("smp_out_valid had %0d gaps in tracking, expected %0d (one per 32 repeats)",
                       out_gaps, expected_gaps));
      wait_snapshot();
@@ -91,6 +91,27 @@
      report_run();
    endtask
  
++  // CORE RESET WHILE TRACKING
++
++  // rst_n reaches the synchronous resets through its synchronizer and two more flip-flops, so
++  // smp_out_locked and rsm_* must be low from the third clk edge after the fall. The quiet check
++  // of enter_reset covers the cycles from the eighth on.
++  task automatic enter_reset_tracking();
++    longint fall;
++    enter_reset();
++    fall = cycle;
++    if (!smp_out_locked)
++      fail("bench: resets, copy not locked when rst_n falls");
++    repeat (3) @(posedge clk);
++    repeat (6) begin
++      @(negedge clk);
++      if (smp_out_locked || rsm_phase_valid || rsm_slip_req || rsm_slip_dir || rsm_phase != 0)
++        fail($sformatf("resets, clk edge %0d after rst_n fell: smp_out_locked %b rsm %b%b%b %h, expected low",
++                       cycle - fall, smp_out_locked, rsm_phase_valid, rsm_slip_req, rsm_slip_dir,
++                       rsm_phase));
++    end
++  endtask
++
 +  // CORE RESET AHEAD OF THE RESYNC SWEEP START
 +
 +  // The release of rst_n passes four flip-flops, so the copy leaves its core reset in the fourth
@@ -220,7 +241,16 @@
    task automatic run_resets();
      logic [31:0] data;
      bit          error;
-@@ -1439,7 +1578,7 @@
+@@ -1416,7 +1576,7 @@
+     wait_words(100);
+ 
+     // core reset alone, with traffic and cascade inputs that must be ignored
+-    enter_reset();
++    enter_reset_tracking();
+     step(20);
+     decision_queue.push_back('{valid: 1'b1, kind: 2'(KIND_SWEEP), default: '0});
+     step(4);
+@@ -1439,7 +1599,7 @@
        wait_resync(600);
      join
      wait_snapshot();
@@ -229,7 +259,7 @@
      sweep_start();
      stream_words(72 * 2);
      wait_readouts();
-@@ -1473,7 +1612,7 @@
+@@ -1473,7 +1633,7 @@
      presetn = 1'b1;
      apb_first_after_reset = 1'b1;
      apb_access(1'b0, ADDR_ID, '0, data, error);
@@ -238,7 +268,7 @@
        fail($sformatf("ID read in the first cycle after presetn release: %h err %0d", data, error));
      cfg_chain = 32'h100;
      cfg_dwell = 128;
-@@ -1499,6 +1638,16 @@
+@@ -1499,6 +1659,16 @@
      wait_snapshot();
      expect_register(ADDR_COUNTS, {16'd1, 16'd1});
      expect_status(1'b1);
@@ -255,7 +285,7 @@
      report_run();
    endtask
  
-@@ -1528,13 +1677,13 @@
+@@ -1528,13 +1698,13 @@
      stream_pause();
      wait_readouts();
      wait_snapshot();
@@ -271,7 +301,7 @@
      lock_on_stream();
      stream_free();
      wait_words(96 * 3);
-@@ -1544,17 +1693,17 @@
+@@ -1544,17 +1714,17 @@
      corrupt_next_upstream = 1'b1;
      wait_resync(600);
      wait_snapshot();
@@ -292,7 +322,7 @@
      expect_register(ADDR_COUNTS, {16'd3, 16'd0});
      report_run();
    endtask
-@@ -1631,7 +1780,7 @@
+@@ -1631,7 +1801,7 @@
      wait_snapshot();
      expect_register(ADDR_PEAK, PILOT_ENERGY >> 4);
      expect_register(ADDR_PAIR, {18'b0, pair[10:5], 3'b0, pair[4:0]});
@@ -301,7 +331,7 @@
      if (!smp_out_locked)
        fail("smp_out_locked low after the lock");
  
-@@ -1659,7 +1808,7 @@
+@@ -1659,7 +1829,7 @@
      if (smp_out_locked)
        fail("smp_out_locked high without a lock");
      wait_snapshot();
@@ -310,7 +340,7 @@
      expect_register(ADDR_COUNTS, {16'd3, 16'd0}, 32'hFFFF_0000);
  
      // third sweep locks again at the old threshold
-@@ -1682,11 +1831,199 @@
+@@ -1682,11 +1852,199 @@
      wait_snapshot();
      expect_register(ADDR_PEAK, PILOT_ENERGY >> 4);
      expect_register(ADDR_PAIR, {18'b0, pair[10:5], 3'b0, pair[4:0]});
@@ -511,7 +541,7 @@
    endtask
  
    task automatic register_map();
-@@ -1699,7 +2036,7 @@
+@@ -1699,7 +2057,7 @@
      unmapped = '{12'h038, 12'h03C, 12'h100, 12'h800, 12'hFFC};
  
      // reset values, core held in reset
@@ -520,7 +550,7 @@
      expect_register(ADDR_CONTROL, 0);
      expect_register(ADDR_CHAIN, 32'h100);
      expect_register(ADDR_DWELL, 128);
-@@ -1732,7 +2069,7 @@
+@@ -1732,7 +2090,7 @@
  
      // read-only registers ignore writes without an error
      apb_write(ADDR_ID, 32'hFFFF_FFFF);
@@ -529,7 +559,7 @@
      foreach (read_only[i]) begin
        if (read_only[i] == ADDR_CONTROL)
          continue;
-@@ -1809,6 +2146,226 @@
+@@ -1809,6 +2167,226 @@
      report_run();
    endtask
  
@@ -756,7 +786,7 @@
    // VECTOR RUNS
  
    logic [31:0]  vec_config [16];
-@@ -2076,6 +2633,7 @@
+@@ -2076,6 +2654,7 @@
        "long_dwell": run_long_dwell();
        "gaps": run_gaps();
        "head": run_head();
