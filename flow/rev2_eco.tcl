@@ -195,14 +195,41 @@ foreach bit {0 1 10} {
 # blocked while one is issued. issue is result_valid, or a resync start: head, casc_sum_out_resync and a window of 0.
 # loop_valid[4] and sweep_delay[1] feed the takes alone, so their outputs are gated on the way to every load but
 # the scan chain.
+# Buffers and inverters on such a net serve either the scan link alone (hold buffers) or the logic alone.
+proc load_kinds {net} {
+  set kinds {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend kinds scan
+    } elseif {[string match {BUF*} $master] || [string match {INV*} $master] || [string match {HB*} $master]} {
+      lappend kinds {*}[load_kinds [output_net $inst]]
+    } else {
+      lappend kinds logic
+    }
+  }
+  return [lsort -unique $kinds]
+}
+
 proc move_loads {from to skip} {
   foreach iterm [$from getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || $inst eq $skip || [[$iterm getMTerm] getName] eq "SI"} {
       continue
     }
-    if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {INV*} [[$inst getMaster] getName]]} {
-      error "REV2 ECO FAIL [$from getName] feeds [$inst getName], a buffer, which the gate would put in the scan path"
+    set master [[$inst getMaster] getName]
+    if {[string match {BUF*} $master] || [string match {INV*} $master] || [string match {HB*} $master]} {
+      set kinds [load_kinds [output_net $inst]]
+      if {$kinds eq "scan"} {
+        continue
+      }
+      if {$kinds ne "logic"} {
+        error "REV2 ECO FAIL [$from getName] feeds [$inst getName], which serves both the scan link and logic"
+      }
     }
     $iterm disconnect
     $iterm connect $to
