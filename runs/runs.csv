@@ -40,3 +40,4 @@ r32_rebuild_1_1,signoff_pass,33.9,0.0,2.24,0,0,20394,54689
 r32_rev2_eco,signoff_fail_goal,35.4,0.0,0.46,,0,20394,54713
 r33_rev2_held_route,signoff_fail_goal,31.7,0.0,1.20,,0,20394,54713
 r34_rev2_no_held_guides,routing_shorts,,,,,14,20394,54713
+r35_rev2_mends,signoff_pass,29.1,0.0,1.19,,0,20394,54782

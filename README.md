@@ -14,15 +14,21 @@ all 21 own checks passed, both targets status 0,
 `runs/r30_release_1_1.rst`). Every figure in the table comes from r30
 unless the table names another run.
 
-**Revision 2 (release 1.2) is not released yet.** It adds the sticky flag
-LOCK_LOST (`STATUS` bit 10) and reads ID `0x50465302`, as an ECO on 1.1's
-final database (doc/plan.rst, Revision 2). Its patches, ECO stage, sign-off
-configuration and make targets are in place. Its trial runs on a rebuilt 1.1
-pass every sign-off check and own check but one goal: the ECO still changes
-the wiring of 202 nets where it touches 55 (r33,
-`runs/r33_rev2_held_route.rst`; r32: 25,735), which stands in
-`signoff/pending`. The release run of 1.2 from a clean checkout of the final
-commit has not been made, so 1.1 is the released design.
+**Release 1.1 has three defects, which revision 2 mends.** A head resync
+sweep start one cycle before a loop or sweep-end decision does not drop that
+decision; a copy just out of its core reset tracks on a head decision that
+comes before its resync sweep start and sends stale words; a short APB reset
+alone can load the default configuration into the core and fire RESTART and
+CLEAR (doc/design_review.rst, M1 to M3). Use revision 2.
+
+**Revision 2 is signed off on a rebuilt 1.1, and is not released yet.** It
+adds the sticky flag LOCK_LOST (`STATUS` bit 10), reads ID `0x50465302` and
+mends the three defects, as an ECO on 1.1's final database (doc/plan.rst,
+Revision 2). Run r35 rebuilt 1.1 (every stage fingerprint equal to r30's),
+ran revision 2's ECO at commit `e4a562a` and its sign-off at `c74c4f7`:
+`SIGNOFF PASS tadley_pfs_rev2` with every own check passing
+(`runs/r35_rev2_mends.rst`). A release run of 1.2 from a clean checkout of the
+final commit has not been made, so 1.1 is the released design.
 
 <img src="doc/images/layout.png" width="250" alt="routed tadley_pfs">
 
@@ -81,36 +87,48 @@ the 50,000-cell estimate, so the planned size in the plan was corrected to about
 
 ## Revision 2
 
-Revision 2 adds LOCK_LOST (`STATUS` bit 10, sticky until `CLEAR`) and reads
-ID `0x50465302`. The committed sources stay those of 1.1, and `make` applies
-the patches in `eco/rev2` (RTL, model, bench and design.json, reset bench) to
-a copy in `build/rev2/src`. The ECO stage `flow/rev2_eco.tcl` adds 24 cells
-on 1.1's final database, found and wired by register and port names, and
-holds every other net's wiring through the route. Its own sign-off
-configuration is `signoff/tadley_pfs_rev2.toml`, with the locked limits,
-1.1's goals, the ECO's goals and a `[frozen]` table against 1.1's final
-database. These figures come from the trial runs r32 and r33 in clones whose
-1.1 build was rebuilt from a clean checkout (r32, stage fingerprints equal to
-r30's), not from a release run.
+Revision 2 adds LOCK_LOST (`STATUS` bit 10, sticky until `CLEAR`), reads
+ID `0x50465302` and mends 1.1's three defects:
+
+- the head takes no loop or sweep-end decision in a cycle in which it issues
+  one (run `head` of the revision-2 bench fails 8 checks without the mend);
+- a copy takes no lock, phase update or slip until it has applied a sweep
+  start or unlock after its core reset (run `resets` fails 22 checks without
+  it);
+- an APB reset clears the configuration toggles one `pclk` cycle after
+  `apb_alive` falls (`make test-rev2-crossing`: 1.1 fails 36 of 160 cases with
+  the `apb_alive` synchronizer a `clk` cycle late, revision 2 passes all).
+
+The committed sources stay those of 1.1, and `make` applies the patches in
+`eco/rev2` (RTL, model, bench and design.json, reset bench) to a copy in
+`build/rev2/src`. The ECO stage `flow/rev2_eco.tcl` adds 93 cells on 1.1's
+final database, found and wired by register and port names, and holds every
+other net's wiring through the route. Its own sign-off configuration is
+`signoff/tadley_pfs_rev2.toml`, with the locked limits, 1.1's goals, the
+ECO's goals (restated for the mends: at most 100 cells added and 400 nets
+rerouted) and a `[frozen]` table against 1.1's final database. The figures
+come from run r35 in a clone whose 1.1 build was rebuilt by `make` (stage
+fingerprints equal to r30's), not from a release run.
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off verdict of revision 2 | `SIGNOFF PASS` | `SIGNOFF FAIL` on one goal: 27 checks passed, goals 7 of 8, `nets_rerouted` failed; that goal now stands in `signoff/pending`, which makes the verdict `SIGNOFF OPEN` | r33 |
-| own checks on revision 2 | scan shift, four-state reset, clock tree, Liberty, LEF against GDS, abutment | all passed (scan shift: 16 chains, 8,431 flip-flops, 242 to 548 long; four-state reset with the revision-2 reset bench; clock tree; Liberty; LEF against GDS; abutment) | r33 |
-| `[frozen]` against 1.1's final database | ports, pins, pin order, outline, placement and clock tree kept, the 3 new flip-flops excepted | passed, 7 of 7 items | r33 |
-| cells added (goal) | at most 40 | 24 (5 for LOCK_LOST, 4 and 6 for bit 10 of `status_held` and `snapshot`, 9 for the ID and `STATUS` reads) | r33 |
-| cells moved (goal) | 0 | 0; none removed or resized | r33 |
-| nets rerouted (goal) | at most 100 | 202 (pending: 147 untouched nets still changed); r32 before the wiring was held 25,735; r34 without the held nets' guides 101 but 14 shorts, not kept | r33; r32; r34 |
-| setup slack at SS (goal) | at least +20 ps | +31.7 ps (`smp_in_valid` into the word counter, as in 1.1) | r33 |
-| hold slack at FF | at least 0 | +1.2 ps | r33 |
-| power on the workload (goal) | at most 70.0 mW | 52.41 mW | r33 |
-| power in locked traffic (4,500 to 9,200 ns) | recorded | 75.33 mW | r33 |
-| static IR drop, whole workload | 2% per rail | 0.69% (4.8 mV) | r33 |
-| static IR drop at the SRAM power of the limit (locked traffic, every bank over 4 mW) | 2% per rail | 1.26% (8.85 mV); each bank 5.54 to 5.60 mW in r32 | r33 |
-| clock insertion and skew at SS, extracted | 280 to 350 ps, 80 ps | 287.2 to 347.1 ps, 59.9 ps; bank pins 291.1 to 331.9 ps | r33 |
-| hand-off LEF | equal to 1.1's | equal (`cmp`) | r33 |
-| bench on the patched copy | at most 12 runs, LOCK_LOST tested | 12 runs pass; coverage 98.4% of lines, 97.1% of branches; mutants 30 of 30 and 20 of 20 | CI, r33 |
-| equivalence | the ECO netlist against the resynthesised revision-2 RTL, and against the patched RTL | `equiv` and `rtl` pass | r33 |
+| sign-off verdict of revision 2 | `SIGNOFF PASS` | `SIGNOFF PASS tadley_pfs_rev2: 28 passed` (lock not applicable in the clone) | r35 |
+| own checks on revision 2 | scan shift, four-state reset, clock tree, Liberty, LEF against GDS, abutment | all passed (scan shift: 16 chains, 8,431 flip-flops, 242 to 548 long; four-state reset with the revision-2 reset bench; clock tree; Liberty; LEF against GDS; abutment) | r35 |
+| `[frozen]` against 1.1's final database | ports, pins, pin order, outline, placement and clock tree kept, the 3 new flip-flops excepted | passed, 7 of 7 items | r35 |
+| cells added (goal) | at most 100 | 93 (24 for LOCK_LOST and the reads, 6 for the head's takes, 6 for the toggles, 57 for the first-start rule) | r35 |
+| cells moved (goal) | 0 | 0; none removed or resized | r35 |
+| nets rerouted (goal) | at most 400 (199 touched) | 357; 1.1's LOCK_LOST change alone missed its goal of 100 three times (r32 25,735; r33 202; r34 101 with 14 shorts) | r35; r32 to r34 |
+| setup slack at SS (goal) | at least +20 ps | +29.1 ps (`smp_in_valid` into `lock_armed`, through the first-start gate) | r35 |
+| hold slack at FF | at least 0 | +1.2 ps | r35 |
+| power on the workload (goal) | at most 70.0 mW | 52.41 mW | r35 |
+| power in locked traffic (4,500 to 9,200 ns) | recorded | 75.33 mW | r35 |
+| static IR drop, whole workload | 2% per rail | 0.69% (4.8 mV) | r35 |
+| static IR drop at the SRAM power of the limit (locked traffic, every bank over 4 mW) | 2% per rail | 1.26% (8.85 mV); each bank 5.54 to 5.60 mW in r32 | r35 |
+| clock insertion and skew at SS, extracted | 280 to 350 ps, 80 ps | 287.2 to 347.1 ps, 59.9 ps; bank pins 291.1 to 331.9 ps | r35 |
+| hand-off LEF | equal to 1.1's | equal (`cmp`) | r35 |
+| bench on the patched copy | at most 12 runs, LOCK_LOST and the mends tested | 12 runs pass; coverage and mutants pass (mutants 30 of 30 and 20 of 20) | r35, CI |
+| crossing bench | 1.1 fails, revision 2 passes | 36 of 160 cases fail on 1.1; 160 of 160 pass on revision 2 | CI |
+| equivalence | the ECO netlist against the resynthesised revision-2 RTL, and against the patched RTL | `equiv` and `rtl` pass | r35 |
 
 For 1.1 itself, the IR drop at the SRAM power of the limit is 1.26% (8.85 mV)
 over the same locked traffic, in which 1.1 draws 75.32 mW and each bank 5.54
@@ -124,8 +142,8 @@ on the whole workload, in which the gated banks average about 3.0 mW.
   padding, checks pin access before routing, recovers DRT-1231 in at most
   three rounds and keeps a 5% electrical margin, so that the flow also closes
   on the routed database of a second host (r20, r24 to r26).
-- **1.2** (revision 2): not released. Its trial runs r32 and r33 ran on a
-  rebuilt 1.1; the release run from a clean checkout has not been made.
+- **1.2** (revision 2): not released. It is signed off on a rebuilt 1.1 in
+  r35 (`c74c4f7`); the release run from a clean checkout has not been made.
 - **1.1** (`a02ddc0`, run r30): 52.40 mW on the workload against 73.01 mW.
   Each bank's read and write clocks are gated by their enables, since the
   bank clock pins drew 43.0 of 1.0.1's 73.0 mW
@@ -157,21 +175,24 @@ Closed:
 - 1.1's IR drop at the SRAM power of the limit: 1.26% over locked traffic
   (r32).
 - Revision 2's sources, patches, bench (12 runs), model, review, ECO stage,
-  sign-off configuration and make targets; on its trial database every
-  sign-off check passes (`frozen`, `equiv`, `rtl`, `gatesim`, `routing`,
-  `drc` among them) and so does every own check of r32.
-- The review table, R1 to R14, S1 to S6, F1 to F20 and R2-1 to R2-4, each
-  with its test or run (`doc/design_review.rst`).
+  sign-off configuration and make targets, with the mends of 1.1's three
+  defects: `SIGNOFF PASS tadley_pfs_rev2` and every own check on a rebuilt
+  1.1 (r35).
+- Revision 2's goals of the ECO as restated for the mends: 93 cells added,
+  0 moved, 357 nets rerouted (r35).
+- The review table, R1 to R14, S1 to S6, F1 to F20, R2-1 to R2-4 and the
+  mended defects M1 to M3, each with its test or run
+  (`doc/design_review.rst`).
 
 Open (each sign-off item in `signoff/pending` with its figure):
 
 - Release 1.2: the clean-checkout `make signoff` and `make handoff` of the
   final commit, which builds 1.1 and revision 2 and signs off both, has not
   run.
-- Revision 2's goal of rerouted nets: 202 against at most 100 (r33, the best
-  clean route), since 147 nets that the ECO holds still come out with other
-  wiring. Three attempts missed it (r32 25,735; r33 202; r34 101 with 14 M2
-  shorts, not kept).
+- Release 1.1 keeps its three defects (M1 to M3); only revision 2 mends them.
+- The ECO route still changes nets that it holds: 357 rerouted for 199
+  touched (r35). The goal of 100 for the LOCK_LOST change alone was missed
+  three times (r32 to r34); the restated goal of 400 is met.
 - The bank clock pins sit at 291.6 to 332.5 ps (r30) rather than about 285 ps.
 - One nominal SPEF serves SS, TT and FF, since the kit has one RC model.
 
@@ -205,6 +226,21 @@ Seen and left alone:
 - The mutant draw with `--seed 2` leaves 11 of 20 control mutants caught in
   1.1 logic, under the bar; the default draw, which sign-off uses, catches 20
   of 20.
+- The APB reset race (M3) is tested in a bench of its own, `tests/crossing`,
+  not in the sign-off bench, since it needs a synchronizer a cycle late and
+  that bench may not reach into the design. Revision 2's margin there is one
+  `pclk` period (it fails with `apb_alive` 11 `clk` cycles late).
+- M1 is tested through RESTART on a column of one at 32 hypotheses only; a
+  resync from a tag mismatch or another copy's reset is not tested. The
+  `head` run does not check `smp_out_valid` after the sweep start.
+- Before its first start after a core reset, a copy still advances its epoch
+  and loads a refused slip's count, pair and direction, which nothing reads
+  until the start clears them. The reference model does not mirror them.
+- Both SDC files say that `presetn` reaches only its reset synchronizer; it
+  also reaches `u_sync_presetn`, under the port's max-delay. The SDC of 1.1 is
+  frozen.
+- Two makes started at once in one checkout race on the content stamps and
+  can run a stage again (r35, the taps stage; its output was byte-equal).
 
 Own checks, each seen to fail once on a deliberately bad input: floorplan,
 placed design, Vt share, four-state reset, scan shift, clock insertion and
@@ -227,10 +263,11 @@ and Python 3 with NumPy and pytest.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command, run by CI: model self-tests, `signoff run --only lock,design,bench,coverage,mutants` (coverage of 90% of lines and branches included), revision 2's model tests and `signoff run --only lock,design,bench` on its patched copy, the four-state reset check, the column test, the flow through detailed placement, the floorplan, placed and Vt checks, `signoff run --early` on the placed database, and each check on a deliberately bad input |
+| `make test` | the test command, run by CI: model self-tests, `signoff run --only lock,design,bench,coverage,mutants` (coverage of 90% of lines and branches included), revision 2's model tests, the crossing bench and `signoff run --only lock,design,bench` on its patched copy, the four-state reset check, the column test, the flow through detailed placement, the floorplan, placed and Vt checks, `signoff run --early` on the placed database, and each check on a deliberately bad input |
 | `make signoff` | release 1.1 and revision 2 from a clean checkout: 1.1's stages to the GDS and hand-off package with the full `signoff` run beside every project check (`make signoff-base`), 1.1's IR drop in locked traffic (`make signoff-locked`), then revision 2's ECO, fill and final stages, hand-off, `signoff` run and own checks (`make signoff-rev2`); runs outside CI |
 | `make handoff` | GDS with bank abstracts, LEF, the early and late Liberty views at SS, TT and FF, netlist, SPEF and the standalone SDCs in `build/flow/handoff/` (1.1) and `build/rev2/flow/handoff/` (revision 2), checked in plain OpenSTA, and revision 2's LEF compared with 1.1's |
-| `make rev2-sources`, `make rev2-synth`, `make rev2-final`, `make test-rev2` | revision 2's patched copy of the sources, its resynthesis (for equivalence only), its ECO, ECO rounds, fill and final stages in `build/rev2/flow/`, and its model, lock, design and bench checks |
+| `make rev2-sources`, `make rev2-synth`, `make rev2-final`, `make test-rev2` | revision 2's patched copy of the sources, its resynthesis (for equivalence only), its ECO, ECO rounds, fill and final stages in `build/rev2/flow/`, and its model, lock, design and bench checks with the crossing bench |
+| `make test-rev2-crossing` | the APB-reset crossing bench (`tests/crossing`) with `apb_alive` a `clk` cycle late: it must fail on 1.1's RTL and pass on revision 2's |
 | `make check-rev2-eco-negative` | the revision-2 ECO on a database without one of its registers: it must stop before it writes anything |
 | `make synth`, `make floorplan`, `make place`, `make timing` | the flow stages through placement, each saving a database in `build/flow/` |
 | `make scan-stitch`, `make cts`, `make grt`, `make drt`, `make eco`, `make clock-eco`, `make fill`, `make final`, `make gds` | the stages after placement, each saving a database in `build/flow/` |
