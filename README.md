@@ -246,7 +246,8 @@ Own checks, each seen to fail once on a deliberately bad input: floorplan,
 placed design, Vt share, four-state reset, scan shift, clock insertion and
 skew, Liberty views, the hand-off package, LEF against GDS, abutment, the
 clock estimate, the ECO's DRT-1231 recovery and pin access check, the
-revision-2 ECO's stop on a missing register, and (run
+revision-2 ECO's stop on a missing register, the crossing bench (on 1.1's
+RTL), and (run
 on r29's routed database, outside `make signoff`) the ECO's handling of
 `RSZ-0074`. The block has one level, so flat timing across a hierarchy does
 not apply.
